@@ -4,8 +4,8 @@ design = "designs/hdpc_slice.json"
 
 [files]
 synth = "build/hdpc_slice/1_synth.v"
-odb = "build/hdpc_slice/6_final.odb"
-gds = "build/hdpc_slice/6_final.gds"
+odb = "build/hdpc_slice/7_eco.odb"
+gds = "build/hdpc_slice/7_eco.gds"
 
 [[mode]]
 name = "func"

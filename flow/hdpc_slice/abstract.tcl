@@ -9,9 +9,13 @@ source [file dirname [info script]]/setup.tcl
 # partition with its extracted wires.
 set source $::env(SLICE_VIEW_SOURCE)
 if {$source eq "routed"} {
+  read_db $slice_build/7_eco.odb
+  read_spef $slice_build/7_eco.spef
+  set abstract $slice_build/handoff
+} elseif {$source eq "routed_before_eco"} {
   read_db $slice_build/6_final.odb
   read_spef $slice_build/6_final.spef
-  set abstract $slice_build/handoff
+  set abstract $slice_build/handoff_before_eco
 } else {
   read_db $slice_build/4_2_cts_repair.odb
   source $platform/setRC.tcl

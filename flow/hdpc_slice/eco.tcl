@@ -3,7 +3,9 @@
 source [file dirname [info script]]/setup.tcl
 
 read_db $slice_build/6_final.odb
-read_spef $slice_build/6_final.spef
+foreach corner $slice_corners {
+  read_spef -corner $corner $slice_build/6_final.spef
+}
 source $platform/setRC.tcl
 set_dont_use $slice_dont_use
 set ::clock_tree_built 1
@@ -36,13 +38,99 @@ foreach net [$block getNets] {
   dict set before [$net getName] [net_pins $net]
 }
 
-# Repair on the routed wires. The flow's repairs ran on estimates, and routed slews went over the Liberty limit of
-# 320 ps on about a hundred pins, so repair_design gets a margin here.
+# Size up the driver of each net that breaks the slew limit on the extracted wires, up to three rounds. The
+# resizer does not read extracted parasitics (read_spef leaves it on wire-load estimates), so repair_design
+# finds only a few of these nets.
+proc size_slew_drivers {} {
+  set block [ord::get_db_block]
+  set sized 0
+  for {set round 0} {$round < 3} {incr round} {
+    tee -variable report -quiet {report_check_types -max_slew -violators}
+    set drivers [dict create]
+    foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $report] {
+      set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} { dict set drivers [$driver getInst] 1 }
+    }
+    if {[dict size $drivers] == 0} break
+    set changed 0
+    foreach inst [dict keys $drivers] {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*x)(\d+)(f?)(_ASAP7_75t_\w+)$} $master -> stem drive fast vt]} continue
+      set stronger {}
+      foreach cell [get_lib_cells ${stem}*$vt] {
+        set name [get_name $cell]
+        if {[regexp "^[string map {. \\.} $stem](\\d+)(f?)$vt\$" $name -> other_drive] && $other_drive > $drive
+            && [llength [get_lib_cells -quiet $name]] > 0 && ![string match *xp* $name]} {
+          lappend stronger [list $other_drive $name]
+        }
+      }
+      if {[llength $stronger] == 0} continue
+      set choice [lindex [lsort -integer -index 0 $stronger] [expr {min(1, [llength $stronger] - 1)}] 1]
+      replace_cell [$inst getName] $choice
+      incr changed
+    }
+    puts "slew round $round: [dict size $drivers] drivers, $changed sized up"
+    incr sized $changed
+    if {$changed == 0} break
+  }
+  return $sized
+}
+
+# Split each net still over the limit, where the wire rather than the driver sets the slew: its loads go in two
+# halves along the net's longer side, each behind a buffer of its own at the half's centre.
+proc split_slew_nets {} {
+  set split 0
+  tee -variable report -quiet {report_check_types -max_slew -violators}
+  set nets [dict create]
+  foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $report] {
+    set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+    if {[$net getFirstOutput] ne "NULL"} { dict set nets $net 1 }
+  }
+  foreach net [dict keys $nets] {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+    if {[llength $loads] < 4} continue
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >
+      ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load iterm x y
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set count [llength $group]
+      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins \
+        -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]] \
+        -buffer_name slew_split_[incr split] -net_name slew_split_net_$split
+    }
+  }
+  puts "slew: [dict size $nets] nets split, $split buffers"
+  return $split
+}
+
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 10
+size_slew_drivers
+split_slew_nets
+
+# Repair on the routed wires. The hold margin leaves room for the flat context, where hold inside a block reads a
+# few picoseconds worse.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+repair_timing -hold -hold_margin 10
 
 # legalise only new and resized cells
 set locked {}
@@ -74,20 +162,50 @@ foreach net [$block getNets] {
   }
 }
 puts "nets rerouted by the ECO: $touched"
-global_route -end_incremental
+puts "\nafter the repairs, extracted and estimated parasitics"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
 
-# The router can stop on a pin without an access point on a net the ECO never touched (DRT-1231). Route
-# every signal net again on the kept guides when it does.
-if {[catch {detailed_route -output_drc $slice_build/7_eco_drc.rpt -droute_end_iter 20 -verbose 1} message]} {
-  puts "incremental detailed route stopped: $message"
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
+# The router can stop on a pin without an access point on a net that the ECO never touched (DRT-1231). A second
+# detailed_route in the same session then stalls, so such a pin is kept in a file, the session ends, and the next
+# attempt drops that net's wires as well.
+set reroute_file $slice_build/7_eco_reroute.txt
+if {[file exists $reroute_file]} {
+  set handle [open $reroute_file]
+  set reroute_pins [split [string trim [read $handle]] "\n"]
+  close $handle
+  foreach pin $reroute_pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "instance of pin $pin in $reroute_file not found"
+    }
+    set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    puts "net [$net getName] of $pin routed again"
   }
-  detailed_route -output_drc $slice_build/7_eco_drc.rpt -droute_end_iter 20 -verbose 1
+}
+global_route -end_incremental
+
+set route_log $slice_build/7_eco_route.log
+if {[catch {tee -file $route_log [list detailed_route -output_drc $slice_build/7_eco_drc.rpt -droute_end_iter 24 \
+    -drc_report_iter_step 8 -verbose 1]} message]} {
+  set handle [open $route_log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+  close $handle
+  if {$message ne "DRT-1231" || [llength $pins] == 0} {
+    error "detailed route stopped: $message"
+  }
+  set handle [open $reroute_file a]
+  foreach {line pin} $pins {
+    puts $handle $pin
+  }
+  close $handle
+  puts "ECO_RETRY: detailed route stopped at [lindex $pins 1]"
+  exit 1
 }
 
 # fill and connect the supplies again

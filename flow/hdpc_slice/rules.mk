@@ -26,7 +26,7 @@ hdpc_slice-cts: $(SLICE_BUILD)/4_2_cts_repair.odb
 hdpc_slice-abstract: $(SLICE_BUILD)/abstract/hdpc_slice.lef
 hdpc_slice-route: $(SLICE_BUILD)/6_final.odb
 hdpc_slice-eco: $(SLICE_BUILD)/7_eco.odb
-hdpc_slice-gds: $(SLICE_BUILD)/6_final.gds
+hdpc_slice-gds: $(SLICE_BUILD)/7_eco.gds
 
 # A stage is redone when the content of its inputs changes, not their times. Each stage depends on a digest
 # of its inputs, which is rewritten only when the digest differs.
@@ -51,11 +51,13 @@ SLICE_CTS_REPAIR_INPUTS = $(SLICE_BUILD)/4_1_cts.odb $(SLICE_FLOW)/cts_repair.tc
 SLICE_GRT_INPUTS = $(SLICE_BUILD)/4_2_cts_repair.odb $(SLICE_FLOW)/global_route.tcl $(SLICE_SETUP) \
 	constraints/hdpc_slice.func.sdc
 SLICE_DRT_INPUTS = $(SLICE_BUILD)/5_1_grt.odb $(SLICE_FLOW)/detail_route.tcl $(SLICE_SETUP)
-SLICE_HANDOFF_INPUTS = $(SLICE_BUILD)/6_final.odb $(SLICE_FLOW)/handoff.tcl $(SLICE_SETUP)
+SLICE_HANDOFF_INPUTS = $(SLICE_BUILD)/6_final.odb $(SLICE_FLOW)/handoff.tcl $(SLICE_FLOW)/via_resistance.tcl $(SLICE_SETUP)
 SLICE_ECO_INPUTS = $(SLICE_BUILD)/6_final.spef $(SLICE_FLOW)/eco.tcl $(SLICE_SETUP) constraints/hdpc_slice.func.sdc
-SLICE_ECO_HANDOFF_INPUTS = $(SLICE_BUILD)/7_eco.odb $(SLICE_FLOW)/eco_handoff.tcl $(SLICE_SETUP)
-SLICE_GDS_INPUTS = $(SLICE_BUILD)/6_final.odb $(SLICE_FLOW)/config.mk
-SLICE_HANDOFF_VIEW_INPUTS = $(SLICE_BUILD)/6_final.spef $(SLICE_FLOW)/abstract.tcl $(SLICE_SETUP) \
+SLICE_ECO_HANDOFF_INPUTS = $(SLICE_BUILD)/7_eco.odb $(SLICE_FLOW)/handoff.tcl $(SLICE_FLOW)/via_resistance.tcl $(SLICE_SETUP)
+SLICE_GDS_INPUTS = $(SLICE_BUILD)/7_eco.odb $(SLICE_FLOW)/config.mk
+SLICE_HANDOFF_VIEW_INPUTS = $(SLICE_BUILD)/7_eco.spef $(SLICE_FLOW)/abstract.tcl $(SLICE_SETUP) \
+	constraints/hdpc_slice.func.sdc
+SLICE_BEFORE_ECO_VIEW_INPUTS = $(SLICE_BUILD)/6_final.spef $(SLICE_FLOW)/abstract.tcl $(SLICE_SETUP) \
 	constraints/hdpc_slice.func.sdc
 SLICE_ABSTRACT_INPUTS = $(SLICE_BUILD)/4_2_cts_repair.odb $(SLICE_FLOW)/abstract.tcl $(SLICE_SETUP) \
 	constraints/hdpc_slice.func.sdc
@@ -80,6 +82,7 @@ $(eval $(call slice_digest,cts,$(SLICE_CTS_INPUTS)))
 $(eval $(call slice_digest,cts_repair,$(SLICE_CTS_REPAIR_INPUTS)))
 $(eval $(call slice_digest,abstract,$(SLICE_ABSTRACT_INPUTS)))
 $(eval $(call slice_digest,handoff_views,$(SLICE_HANDOFF_VIEW_INPUTS)))
+$(eval $(call slice_digest,before_eco_views,$(SLICE_BEFORE_ECO_VIEW_INPUTS)))
 $(eval $(call slice_digest,grt,$(SLICE_GRT_INPUTS)))
 $(eval $(call slice_digest,drt,$(SLICE_DRT_INPUTS)))
 $(eval $(call slice_digest,gds,$(SLICE_GDS_INPUTS)))
@@ -154,6 +157,12 @@ $(SLICE_BUILD)/handoff/hdpc_slice.lef: $(SLICE_BUILD)/inputs/handoff_views.md5
 	$(call slice_stage,hand-off fast view,abstract.tcl,6_views_fast,SLICE_VIEW_SOURCE=routed SLICE_ABSTRACT_CORNER=fast)
 	$(call slice_stage,hand-off typical view,abstract.tcl,6_views_typical,SLICE_VIEW_SOURCE=routed SLICE_ABSTRACT_CORNER=typical)
 
+# views of the routed partition before its ECO, which the top's second routed pass read
+$(SLICE_BUILD)/handoff_before_eco/hdpc_slice.lef: $(SLICE_BUILD)/inputs/before_eco_views.md5
+	$(call slice_stage,views before the ECO: abstract and slow,abstract.tcl,6_views_before_eco_slow,SLICE_VIEW_SOURCE=routed_before_eco SLICE_ABSTRACT_CORNER=slow)
+	$(call slice_stage,views before the ECO: fast,abstract.tcl,6_views_before_eco_fast,SLICE_VIEW_SOURCE=routed_before_eco SLICE_ABSTRACT_CORNER=fast)
+	$(call slice_stage,views before the ECO: typical,abstract.tcl,6_views_before_eco_typical,SLICE_VIEW_SOURCE=routed_before_eco SLICE_ABSTRACT_CORNER=typical)
+
 # global route with repair, then detailed route and fill on M2 to M6
 $(SLICE_BUILD)/5_1_grt.odb: $(SLICE_BUILD)/inputs/grt.md5
 	$(call slice_stage,global route and repair,global_route.tcl,5_1_grt)
@@ -163,28 +172,37 @@ $(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/inputs/drt.md5
 	$(call slice_stage,detailed route and fill,detail_route.tcl,5_2_route)
 	@grep "DRT-0199\|Number of violations" $(SLICE_BUILD)/5_2_route.log | tail -n 2
 
-# ECO on the routed database with its extracted parasitics
+# ECO on the routed database with its extracted parasitics: slew, setup and hold repair, then the touched nets
+# routed again. Its database is the partition's final one.
 $(SLICE_BUILD)/7_eco.odb: $(SLICE_BUILD)/inputs/eco.md5
-	$(call slice_stage,ECO,eco.tcl,7_eco)
-	@grep "^nets rerouted\|DRT-0199" $(SLICE_BUILD)/7_eco.log | tail -n 2
+	@echo "hdpc_slice: ECO"
+	@rm -f $(SLICE_BUILD)/7_eco_reroute.txt
+	@for attempt in 1 2 3 4; do \
+		$(SLICE_OPENROAD) $(SLICE_FLOW)/eco.tcl > $(SLICE_BUILD)/7_eco.log 2>&1 && break; \
+		grep "^ECO_RETRY" $(SLICE_BUILD)/7_eco.log || { tail -n 30 $(SLICE_BUILD)/7_eco.log; exit 1; }; \
+		if [ $$attempt = 4 ]; then exit 1; fi; \
+	done
+	@grep "^nets rerouted\|Number of violations" $(SLICE_BUILD)/7_eco.log | tail -n 2
+
+$(SLICE_BUILD)/7_eco.def $(SLICE_BUILD)/7_eco.v: $(SLICE_BUILD)/7_eco.odb
 
 # GDS by the flow's own KLayout merge, from the final DEF; the SRAMs have no layout and stay empty
-$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/inputs/gds.md5
+$(SLICE_BUILD)/7_eco.gds: $(SLICE_BUILD)/inputs/gds.md5
 	@echo "hdpc_slice: GDS"
 	@mkdir -p $(SLICE_ORFS_RESULTS)
-	cp $(SLICE_BUILD)/6_final.def $(SLICE_ORFS_RESULTS)/6_final.def
+	cp $(SLICE_BUILD)/7_eco.def $(SLICE_ORFS_RESULTS)/6_final.def
 	$(SLICE_ORFS) GDS_ALLOW_EMPTY="fake.*" do-gds > $(SLICE_BUILD)/6_gds.log 2>&1 || (tail -n 30 $(SLICE_BUILD)/6_gds.log; exit 1)
 	cp $(SLICE_ORFS_RESULTS)/6_final.gds $@
 
-# extracted parasitics of the routed partition, for its views and the top's flat timing
+# extracted parasitics of the routed partition for the ECO, and of the final one for its views and flat timing
 $(SLICE_BUILD)/6_final.spef: $(SLICE_BUILD)/inputs/handoff.md5
-	$(call slice_stage,extraction,handoff.tcl,6_handoff)
+	$(call slice_stage,extraction,handoff.tcl,6_handoff,SLICE_EXTRACT_DB=6_final)
 
 $(SLICE_BUILD)/7_eco.spef: $(SLICE_BUILD)/inputs/eco_handoff.md5
-	$(call slice_stage,extraction after the ECO,eco_handoff.tcl,7_handoff)
+	$(call slice_stage,extraction after the ECO,handoff.tcl,7_handoff,SLICE_EXTRACT_DB=7_eco)
 
 # every file the top needs from the partition
-hdpc_slice-handoff: $(SLICE_BUILD)/6_final.gds $(SLICE_BUILD)/handoff/hdpc_slice.lef $(SLICE_BUILD)/6_final.spef
+hdpc_slice-handoff: $(SLICE_BUILD)/7_eco.gds $(SLICE_BUILD)/handoff/hdpc_slice.lef $(SLICE_BUILD)/7_eco.spef
 
 # CI: through global placement and the scan chains, then the constraints, macros and supplies in each mode
 hdpc_slice-ci: $(SLICE_BUILD)/3_2_scan_stitch.odb
