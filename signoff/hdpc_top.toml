@@ -4,9 +4,9 @@ design = "designs/hdpc_top.json"
 patience = 3
 
 [vars]
-slice = "build/hdpc_slice/abstract"
+slice = "build/hdpc_slice/handoff"
 slice_build = "build/hdpc_slice"
-slice_typical = "build/hdpc_slice/abstract/hdpc_slice_typical.lib"
+slice_typical = "build/hdpc_slice/handoff/hdpc_slice_typical.lib"
 
 [files]
 synth = "build/hdpc_top/1_synth.v"
@@ -26,7 +26,7 @@ sdc = ["constraints/hdpc_top.shift.sdc"]
 name = "hdpc_slice"
 lef = "$slice/hdpc_slice.lef"
 lib = { slow = "$slice/hdpc_slice_slow.lib", typical = "$slice_typical", fast = "$slice/hdpc_slice_fast.lib" }
-gds = "$slice_build/6_final.gds"
+gds = "$slice_build/7_eco.gds"
 
 # SRAMs inside the partition
 [[macro]]
@@ -72,7 +72,7 @@ driver = "BUFx2_ASAP7_75t_R"
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.2]
-output_ns = [0.0, 0.2]
+output_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 

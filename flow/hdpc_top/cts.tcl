@@ -44,7 +44,7 @@ set branches {}
 dict for {leaf times} $leaves {
   set input [[$leaf findITerm A] getNet]
   if {![string match clkbuf_leaf_* [$leaf getName]]} continue
-  if {[tcl::mathop::+ {*}$times] / [llength $times] > $spine_mean + 60} {
+  if {[tcl::mathop::+ {*}$times] / [llength $times] > $spine_mean + 30} {
     lappend late $leaf
   } elseif {[string match clkbuf_* [[[$input getFirstOutput] getInst] getName]]} {
     lappend branches $input

@@ -6,6 +6,10 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}]
 
+# Free the hold buffers, which the fractional-drive exclusion bars too. The stream inputs each want 60 to 130 ps
+# of hold delay, because their minimum input delay counts from the early arrival at the registers.
+unset_dont_use [get_lib_cells HB*_ASAP7*]
+
 # Read the constraints as after the tree; partition_latency.tcl stood in for the tree and is not read.
 set ::clock_tree_built 1
 read_sdc constraints/hdpc_top.func.sdc

@@ -4,9 +4,8 @@ source flow/hdpc_top/setup.tcl
 read_db $build/5_1_grt.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Stop after two rounds. Each takes about 8 minutes on 8 threads here (13,937 violations after the first), so
-# the 20 that the partition needed do not fit one run.
-detailed_route -output_drc $build/5_2_route_drc.rpt -droute_end_iter 2 -drc_report_iter_step 1 -verbose 1
+# route on M2 to M7, with pin access from M1
+detailed_route -output_drc $build/5_2_route_drc.rpt -droute_end_iter 24 -drc_report_iter_step 4 -verbose 1
 write_db $build/5_2_route.odb
 
 # ASAP7 has no antenna rules, so this only records that none apply

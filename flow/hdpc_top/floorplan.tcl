@@ -23,7 +23,7 @@ foreach {size step} [list $slice_width $grid_x $slice_height $grid_y] {
 set edge $grid_x
 set spine [expr {18 * $grid_x}]
 set channel $grid_y
-set south_strip [expr {3 * $grid_y}]
+set south_strip [expr {5 * $grid_y}]
 set north_strip $grid_y
 set pair_pitch [expr {$slice_height + $channel}]
 set die_width [expr {2 * $edge + 2 * $slice_width + $spine}]

@@ -4,6 +4,10 @@ source flow/hdpc_top/setup.tcl
 read_db $build/4_3_cts_repair.odb
 source $platform/setRC.tcl
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}]
+
+# Free the hold buffers, which the fractional-drive exclusion bars too. The stream inputs each want 60 to 130 ps
+# of hold delay, because their minimum input delay counts from the early arrival at the registers.
+unset_dont_use [get_lib_cells HB*_ASAP7*]
 set ::clock_tree_built 1
 read_sdc constraints/hdpc_top.func.sdc
 set_propagated_clock [all_clocks]
@@ -11,11 +15,11 @@ set_propagated_clock [all_clocks]
 # Route signals on M2 to M7 and the clock on M4 to M7; M8 and M9 carry power only. Over the partitions, which
 # block M1 to M6, only M7 is free.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.1
+set_global_routing_layer_adjustment M2-M7 0.2
 pin_access
 
-# The stream inputs' hold buffers crowd the south strip at the ports, where the router overflowed 9,799 times at
-# an adjustment of 0.25 with 50 rounds. Route through the congestion and leave the rest to the detailed router.
+# Route through any congestion so that the database is written, and read the congestion report. At an adjustment of
+# 0.1 the detailed router met 6,000 violations in the stream ports' corner of the south strip.
 global_route -congestion_iterations 20 -allow_congestion -verbose -congestion_report_file $build/5_1_congestion.rpt
 estimate_parasitics -global_routing
 

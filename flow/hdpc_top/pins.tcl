@@ -9,11 +9,11 @@ set centre [expr {$die_width / 2}]
 # streams, core clock, reset and scan on the south edge, the register port on the north edge
 clear_io_pin_constraints
 set_io_pin_constraint -pin_names [get_ports {s_axis_*}] \
-  -region bottom:[expr {$centre - 95}]-[expr {$centre - 12}]
+  -region bottom:[expr {$centre - 112}]-[expr {$centre - 12}]
 set_io_pin_constraint -pin_names [get_ports {rst_n scan_en scan_in[*] scan_out[*]}] \
   -region bottom:[expr {$centre - 11}]-[expr {$centre + 11}]
 set_io_pin_constraint -pin_names [get_ports {m_axis_*}] \
-  -region bottom:[expr {$centre + 12}]-[expr {$centre + 95}]
+  -region bottom:[expr {$centre + 12}]-[expr {$centre + 112}]
 set_io_pin_constraint -pin_names [get_ports {reg_* clk_reg rst_reg_n}] \
   -region top:[expr {$centre - 40}]-[expr {$centre + 40}]
 

@@ -1,23 +1,25 @@
 # Murun-HDPC top level build
 
-TOP_BUILD = build/hdpc_top
+TOP_BUILD ?= build/hdpc_top
 TOP_CONFIG = $(CURDIR)/flow/hdpc_top/config.mk
 TOP_ORFS_RESULTS = $(TOP_BUILD)/orfs/results/asap7/hdpc_top/base
 TOP_THREADS = 8
-SLICE_ABSTRACT ?= $(CURDIR)/build/hdpc_slice/abstract
+# The top reads the views of the final partition. CI's trial of the top names the trial views instead.
+# Synthesis needs only the partition's ports, so it reads the trial views in both.
+SLICE_VIEWS ?= build/hdpc_slice/handoff
+TOP_SYNTH_VIEWS = build/hdpc_slice/abstract
 
 # The platform sets DONT_USE_CELLS itself, so the whole list goes on make's command line. DFFHQx4 has no scan twin.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
-	WORK_HOME=$(CURDIR)/$(TOP_BUILD)/orfs SLICE_ABSTRACT=$(abspath $(SLICE_ABSTRACT)) \
-	NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)"
+	WORK_HOME=$(CURDIR)/$(TOP_BUILD)/orfs NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-TOP_OPENROAD = SLICE_ABSTRACT=$(abspath $(SLICE_ABSTRACT)) TOP_BUILD=$(TOP_BUILD) \
+TOP_OPENROAD = SLICE_ABSTRACT=$(abspath $(SLICE_VIEWS)) TOP_BUILD=$(TOP_BUILD) \
 	openroad -threads $(TOP_THREADS) -no_init -exit
 
 .PHONY: hdpc_top-synth hdpc_top-floorplan hdpc_top-pdn hdpc_top-place hdpc_top-scan hdpc_top-cts hdpc_top-route \
-	hdpc_top-gds hdpc_top-early top-inputs-changed
+	hdpc_top-gds hdpc_top-spef hdpc_top-early top-inputs-changed
 
 hdpc_top-synth: $(TOP_BUILD)/1_synth.v
 hdpc_top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -27,15 +29,16 @@ hdpc_top-scan: $(TOP_BUILD)/4_1_scan.odb
 hdpc_top-cts: $(TOP_BUILD)/4_3_cts_repair.odb
 hdpc_top-route: $(TOP_BUILD)/6_final.odb
 hdpc_top-gds: $(TOP_BUILD)/6_final.gds
+hdpc_top-spef: $(TOP_BUILD)/6_final.spef
 
 # A stage is redone when the content of its inputs changes, not their times: each depends on a digest of its
 # inputs, rewritten only when the digest differs. The partition's views count as inputs of every stage.
 TOP_SPINE_RTL = $(filter-out $(SLICE_RTL),$(sort $(wildcard rtl/*.sv))) rtl/hdpc_pkg.sv rtl/hdpc_gf_mul.sv
-TOP_VIEWS = $(SLICE_BUILD)/abstract/hdpc_slice.lef
-TOP_VIEW_FILES = $(addprefix $(SLICE_BUILD)/abstract/,hdpc_slice.lef hdpc_slice_slow.lib hdpc_slice_fast.lib \
+TOP_VIEWS = $(SLICE_VIEWS)/hdpc_slice.lef
+TOP_VIEW_FILES = $(addprefix $(SLICE_VIEWS)/,hdpc_slice.lef hdpc_slice_slow.lib hdpc_slice_fast.lib \
 	hdpc_slice_slow.latency hdpc_slice_fast.latency)
 TOP_SYNTH_INPUTS = flow/hdpc_top/config.mk flow/hdpc_top/keep_copies.tcl constraints/hdpc_top.func.sdc \
-	$(sort $(wildcard rtl/*.sv)) $(TOP_VIEW_FILES)
+	$(sort $(wildcard rtl/*.sv)) $(addprefix $(TOP_SYNTH_VIEWS)/,hdpc_slice.lef hdpc_slice_slow.lib hdpc_slice_fast.lib)
 TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/1_synth.v flow/hdpc_top/floorplan.tcl flow/hdpc_top/setup.tcl
 TOP_PDN_INPUTS = $(TOP_BUILD)/2_floorplan.odb flow/hdpc_top/pdn.tcl flow/hdpc_top/bumps.tcl flow/hdpc_top/setup.tcl
 TOP_PLACE_INPUTS = $(TOP_BUILD)/3_pdn.odb flow/hdpc_top/place.tcl flow/hdpc_top/pins.tcl \
@@ -49,7 +52,9 @@ TOP_CTS_REPAIR_INPUTS = $(TOP_BUILD)/4_2_cts.odb flow/hdpc_top/cts_repair.tcl fl
 TOP_GRT_INPUTS = $(TOP_BUILD)/4_3_cts_repair.odb flow/hdpc_top/global_route.tcl flow/hdpc_top/clock_report.tcl \
 	flow/hdpc_top/setup.tcl constraints/hdpc_top.func.sdc $(TOP_VIEW_FILES)
 TOP_DRT_INPUTS = $(TOP_BUILD)/5_1_grt.odb flow/hdpc_top/detail_route.tcl flow/hdpc_top/setup.tcl $(TOP_VIEW_FILES)
-TOP_GDS_INPUTS = $(TOP_BUILD)/6_final.def flow/hdpc_top/config.mk $(SLICE_BUILD)/6_final.gds
+TOP_SPEF_INPUTS = $(TOP_BUILD)/6_final.odb flow/hdpc_top/extract.tcl flow/hdpc_slice/via_resistance.tcl \
+	flow/hdpc_top/setup.tcl
+TOP_GDS_INPUTS = $(TOP_BUILD)/6_final.def flow/hdpc_top/config.mk $(SLICE_BUILD)/7_eco.gds
 
 define top_digest
 $(TOP_BUILD)/inputs/$(1).md5: top-inputs-changed $(2)
@@ -67,6 +72,7 @@ $(eval $(call top_digest,cts,$(TOP_CTS_INPUTS)))
 $(eval $(call top_digest,cts_repair,$(TOP_CTS_REPAIR_INPUTS)))
 $(eval $(call top_digest,grt,$(TOP_GRT_INPUTS)))
 $(eval $(call top_digest,drt,$(TOP_DRT_INPUTS)))
+$(eval $(call top_digest,spef,$(TOP_SPEF_INPUTS)))
 $(eval $(call top_digest,gds,$(TOP_GDS_INPUTS)))
 
 top-inputs-changed:
@@ -79,10 +85,11 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/inputs/synth.md5
 	@mkdir -p $(TOP_BUILD)
 	@echo "hdpc_top: synthesis in $(TOP_BUILD)/orfs"
 	$(TOP_ORFS) clean_synth > /dev/null
-	$(TOP_ORFS) synth > $(TOP_BUILD)/1_synth.log 2>&1 || (tail -n 40 $(TOP_BUILD)/1_synth.log; exit 1)
+	$(TOP_ORFS) SLICE_ABSTRACT=$(abspath $(TOP_SYNTH_VIEWS)) synth > $(TOP_BUILD)/1_synth.log 2>&1 || (tail -n 40 $(TOP_BUILD)/1_synth.log; exit 1)
 	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(TOP_ORFS_RESULTS)/1_synth.odb $(TOP_BUILD)/1_synth.odb
-	$(TOP_OPENROAD) flow/hdpc_top/count_cells.tcl > $(TOP_BUILD)/1_synth_cells.rpt 2>&1 \
+	SLICE_ABSTRACT=$(abspath $(TOP_SYNTH_VIEWS)) TOP_BUILD=$(TOP_BUILD) openroad -threads $(TOP_THREADS) -no_init -exit \
+		flow/hdpc_top/count_cells.tcl > $(TOP_BUILD)/1_synth_cells.rpt 2>&1 \
 		|| (tail -n 30 $(TOP_BUILD)/1_synth_cells.rpt; exit 1)
 	@grep -A 7 "^spine cells" $(TOP_BUILD)/1_synth_cells.rpt
 
@@ -138,16 +145,21 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/inputs/drt.md5
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
 
+# extracted parasitics of the routed top, for flat timing
+$(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/inputs/spef.md5
+	@echo "hdpc_top: extraction"
+	$(TOP_OPENROAD) flow/hdpc_top/extract.tcl > $(TOP_BUILD)/6_extract.log 2>&1 || (tail -n 30 $(TOP_BUILD)/6_extract.log; exit 1)
+
 # GDS by the flow's own KLayout merge, from the final DEF, with the partition's own GDS for its eight copies.
 # The SRAMs inside the partition have no layout and stay empty.
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/inputs/gds.md5
 	@echo "hdpc_top: GDS"
 	@mkdir -p $(TOP_ORFS_RESULTS) $(TOP_BUILD)/orfs/logs/asap7/hdpc_top/base
 	cp $(TOP_BUILD)/6_final.def $(TOP_ORFS_RESULTS)/6_final.def
-	$(TOP_ORFS) GDS_ALLOW_EMPTY="fake.*" ADDITIONAL_GDS=$(CURDIR)/$(SLICE_BUILD)/6_final.gds do-gds \
+	$(TOP_ORFS) SLICE_ABSTRACT=$(abspath $(SLICE_VIEWS)) GDS_ALLOW_EMPTY="fake.*" ADDITIONAL_GDS=$(CURDIR)/$(SLICE_BUILD)/7_eco.gds do-gds \
 		> $(TOP_BUILD)/6_gds.log 2>&1 || (tail -n 30 $(TOP_BUILD)/6_gds.log; exit 1)
 	cp $(TOP_ORFS_RESULTS)/6_final.gds $@
 
 # constraints of both modes on the synthesised netlist, as CI runs it
 hdpc_top-early: $(TOP_BUILD)/1_synth.v
-	signoff run signoff/hdpc_top.toml --early $(TOP_BUILD)/1_synth.v --out build/signoff/early_top
+	signoff run signoff/hdpc_top.toml -D slice=$(SLICE_VIEWS) -D slice_typical=$(SLICE_VIEWS)/hdpc_slice_typical.lib --early $(TOP_BUILD)/1_synth.v --out build/signoff/early_top
