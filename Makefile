@@ -6,13 +6,16 @@ SIGNOFF_THREADS ?= 8
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all test model-test signoff-function signoff-early floorplan-check picture clean
+.PHONY: all test model-test signoff-function signoff-early floorplan-check picture clean signoff signoff-slice \
+	signoff-top
 
 all: test
 
 include flow/hdpc_slice/rules.mk
 include flow/hdpc_top/rules.mk
 include tb/rules.mk
+include scripts/scan_shift.mk
+include scripts/flat_timing.mk
 
 # the test command of the README, which CI runs
 test: model-test sim sim40 reset-four-state signoff-function hdpc_slice-ci floorplan-check signoff-early
@@ -34,10 +37,21 @@ floorplan-check: build/hdpc_slice/3_place_report.log
 		> build/hdpc_slice/check_floorplan.log 2>&1; status=$$?; \
 		grep -E "^  (pass|FAIL)|FLOORPLAN" build/hdpc_slice/check_floorplan.log; exit $$status
 
-# constraints and taps of each level before routing
-signoff-early: build/hdpc_slice/3_3_place.odb build/hdpc_top/1_synth.v
+# Check the constraints and taps of each level before routing. The top's trial reads the partition's trial views
+# in a build folder of its own, so that CI needs no routed partition.
+signoff-early: build/hdpc_slice/3_3_place.odb
 	signoff run signoff/hdpc_slice.toml --early build/hdpc_slice/3_3_place.odb --out build/signoff/early_slice
-	signoff run signoff/hdpc_top.toml --early build/hdpc_top/1_synth.v --out build/signoff/early_top
+	$(MAKE) --no-print-directory hdpc_top-early SLICE_VIEWS=build/hdpc_slice/abstract TOP_BUILD=build/hdpc_top_trial
+
+# Rebuild both levels to GDS, then run the whole sign-off of each and the project's own checks. It takes hours; run
+# it with -k to see every miss.
+signoff: signoff-slice signoff-top scan-shift flat-timing reset-four-state floorplan-check
+
+signoff-slice: hdpc_slice-handoff
+	signoff run signoff/hdpc_slice.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/hdpc_slice
+
+signoff-top: hdpc_top-gds hdpc_top-spef signoff-slice
+	signoff run signoff/hdpc_top.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/hdpc_top
 
 # layout picture of the placed partition for the README
 picture: build/hdpc_slice/3_3_place.odb
