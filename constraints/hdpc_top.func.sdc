@@ -55,17 +55,15 @@ set_input_delay {*}$register_outside -min 0 $register_inputs
 set_output_delay {*}$register_outside -max 2000 $register_outputs
 set_output_delay {*}$register_outside -min 0 $register_outputs
 
-# The scan inputs are static in this mode. Give them a fifth of the period outside, so that their wires stay
-# bounded and keep a hold check; the shift mode holds them to the tester's budget. The scan outputs carry no
-# data in this mode, and the core chains end in the north pair, 800 um from their ports on the south edge, so
-# they are bounded by the period alone.
+# The scan ports are static in this mode. Give them a fifth of the period outside, so that their wires stay
+# bounded and keep a hold check; the shift mode holds them to the tester's budget.
 set_input_delay {*}$core_outside -max 200 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 0 $core_scan_outputs
+set_output_delay {*}$core_outside -max 200 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 set_input_delay {*}$register_outside -max 200 $register_scan_input
 set_input_delay {*}$register_outside -min 0 $register_scan_input
-set_output_delay {*}$register_outside -max 0 $register_scan_output
+set_output_delay {*}$register_outside -max 200 $register_scan_output
 set_output_delay {*}$register_outside -min 0 $register_scan_output
 
 # The resets are asynchronous at the pins and enter two-flop synchronisers. Bound their wires to one core period

@@ -16,7 +16,7 @@ module hdpc_regport
 
   // crossing to the core
   output logic cross_req,
-  output logic [1:0] cross_kind,
+  (* fsm_encoding = "none" *) output logic [1:0] cross_kind,
   output logic [7:0] cross_rows,
   output logic [7:0] cross_cols,
   input  logic cross_ack,

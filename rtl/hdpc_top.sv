@@ -241,8 +241,9 @@ module hdpc_top
     assign ul_data[pair] = {slice_ul_data[2*pair+1], slice_ul_data[2*pair]};
   end
 
-  // the partitions' chains are joined in the layout
-  assign scan_out = {2'b00, slice_scan_out[SLICES-1]};
+  // The partitions' chains are joined in the layout. Their outputs are held low outside shift, because the
+  // chains end in the north pair and the south-bound wire to the ports would otherwise toggle with the logic.
+  assign scan_out = {2'b00, slice_scan_out[SLICES-1] & {SCAN_CHAINS{scan_en}}};
 
   // partitions: pair j holds 2j (west) and 2j+1 (east)
   hdpc_slice u_slice_0 (

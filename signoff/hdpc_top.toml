@@ -37,6 +37,11 @@ model = ["models/fakeram7_64x256.sv"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register map's writable fields are DIMS bits 15 to 0 and CTRL bit 0; the upper half of a write is ignored"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -72,7 +77,7 @@ driver = "BUFx2_ASAP7_75t_R"
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.2]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.2]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 

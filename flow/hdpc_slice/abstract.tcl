@@ -12,10 +12,7 @@ if {$source eq "routed"} {
   read_db $slice_build/7_eco.odb
   read_spef $slice_build/7_eco.spef
   set abstract $slice_build/handoff
-} elseif {$source eq "routed_before_eco"} {
-  read_db $slice_build/6_final.odb
-  read_spef $slice_build/6_final.spef
-  set abstract $slice_build/handoff_before_eco
+
 } else {
   read_db $slice_build/4_2_cts_repair.odb
   source $platform/setRC.tcl

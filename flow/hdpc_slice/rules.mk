@@ -57,8 +57,6 @@ SLICE_ECO_HANDOFF_INPUTS = $(SLICE_BUILD)/7_eco.odb $(SLICE_FLOW)/handoff.tcl $(
 SLICE_GDS_INPUTS = $(SLICE_BUILD)/7_eco.odb $(SLICE_FLOW)/config.mk
 SLICE_HANDOFF_VIEW_INPUTS = $(SLICE_BUILD)/7_eco.spef $(SLICE_FLOW)/abstract.tcl $(SLICE_SETUP) \
 	constraints/hdpc_slice.func.sdc
-SLICE_BEFORE_ECO_VIEW_INPUTS = $(SLICE_BUILD)/6_final.spef $(SLICE_FLOW)/abstract.tcl $(SLICE_SETUP) \
-	constraints/hdpc_slice.func.sdc
 SLICE_ABSTRACT_INPUTS = $(SLICE_BUILD)/4_2_cts_repair.odb $(SLICE_FLOW)/abstract.tcl $(SLICE_SETUP) \
 	constraints/hdpc_slice.func.sdc
 
@@ -82,7 +80,6 @@ $(eval $(call slice_digest,cts,$(SLICE_CTS_INPUTS)))
 $(eval $(call slice_digest,cts_repair,$(SLICE_CTS_REPAIR_INPUTS)))
 $(eval $(call slice_digest,abstract,$(SLICE_ABSTRACT_INPUTS)))
 $(eval $(call slice_digest,handoff_views,$(SLICE_HANDOFF_VIEW_INPUTS)))
-$(eval $(call slice_digest,before_eco_views,$(SLICE_BEFORE_ECO_VIEW_INPUTS)))
 $(eval $(call slice_digest,grt,$(SLICE_GRT_INPUTS)))
 $(eval $(call slice_digest,drt,$(SLICE_DRT_INPUTS)))
 $(eval $(call slice_digest,gds,$(SLICE_GDS_INPUTS)))
@@ -156,12 +153,6 @@ $(SLICE_BUILD)/handoff/hdpc_slice.lef: $(SLICE_BUILD)/inputs/handoff_views.md5
 	$(call slice_stage,hand-off abstract and slow view,abstract.tcl,6_views_slow,SLICE_VIEW_SOURCE=routed SLICE_ABSTRACT_CORNER=slow)
 	$(call slice_stage,hand-off fast view,abstract.tcl,6_views_fast,SLICE_VIEW_SOURCE=routed SLICE_ABSTRACT_CORNER=fast)
 	$(call slice_stage,hand-off typical view,abstract.tcl,6_views_typical,SLICE_VIEW_SOURCE=routed SLICE_ABSTRACT_CORNER=typical)
-
-# views of the routed partition before its ECO, which the top's second routed pass read
-$(SLICE_BUILD)/handoff_before_eco/hdpc_slice.lef: $(SLICE_BUILD)/inputs/before_eco_views.md5
-	$(call slice_stage,views before the ECO: abstract and slow,abstract.tcl,6_views_before_eco_slow,SLICE_VIEW_SOURCE=routed_before_eco SLICE_ABSTRACT_CORNER=slow)
-	$(call slice_stage,views before the ECO: fast,abstract.tcl,6_views_before_eco_fast,SLICE_VIEW_SOURCE=routed_before_eco SLICE_ABSTRACT_CORNER=fast)
-	$(call slice_stage,views before the ECO: typical,abstract.tcl,6_views_before_eco_typical,SLICE_VIEW_SOURCE=routed_before_eco SLICE_ABSTRACT_CORNER=typical)
 
 # global route with repair, then detailed route and fill on M2 to M6
 $(SLICE_BUILD)/5_1_grt.odb: $(SLICE_BUILD)/inputs/grt.md5

@@ -31,7 +31,8 @@ proc write_bump_sources {file_name} {
     foreach swire [[$block findNet $net_name] getSWires] {
       foreach box [$swire getWires] {
         if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-        dict lappend straps $net_name [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+        dict lappend straps $net_name [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] \
+          [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
       }
     }
   }
@@ -42,11 +43,15 @@ proc write_bump_sources {file_name} {
     lassign $bump net_name x y
     set found 0
     foreach strap [lsort -unique [dict get $straps $net_name]] {
-      lassign $strap left right
+      lassign $strap left right bottom top
       if {$left < $x - $half || $right > $x + $half} continue
       set centre [format %.3f [expr {($left + $right) / 2}]]
+
+      # keep to the strap, which can end inside a pad at the die's edge
       for {set offset -7} {$offset <= 7} {incr offset 2} {
-        dict lappend points $net_name [format {["M9", %s, %.3f]} $centre [expr {$y + $offset}]]
+        set point_y [expr {$y + $offset}]
+        if {$point_y < $bottom || $point_y > $top} continue
+        dict lappend points $net_name [format {["M9", %s, %.3f]} $centre $point_y]
       }
       incr found
     }

@@ -16,8 +16,11 @@ read_sdc constraints/hdpc_top.func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Free the scan enable so that hold repair sees the shift paths too.
+# Free the scan enable so that hold repair sees the shift paths too. The partitions' chains then reach their
+# scan outputs through the AND that holds them low outside shift, timed here at the functional period; they have
+# 10 ns in shift, where sign-off times them, so setup repair leaves them alone.
 unset_case_analysis [get_ports scan_en]
+set_false_path -setup -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
 # Repair setup and hold at SS and FF together, with a hold margin of 10 ps. Keep hold repair from spending setup:
 # with setup violations allowed, setup went from -11 to -291 ps over hold repair and legalisation.

@@ -28,14 +28,19 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# Free the scan enable so that hold repair sees the shift paths too.
+# Free the scan enable so that hold repair sees the shift paths too. The partitions' chains then reach their
+# scan outputs through the AND that holds them low outside shift, timed here at the functional period; they have
+# 10 ns in shift, where sign-off times them, so setup repair leaves them alone.
 unset_case_analysis [get_ports scan_en]
+set_false_path -setup -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
-# repair on the routed estimates, then route the changed nets again
+# Repair on the routed estimates, then route the changed nets again. On the extracted wires of the first clean
+# routed pass, the long spine nets were up to 110 ps slower, the stream inputs' hold 21 ps shorter and the worst
+# slew 446 ps against 320, so every repair keeps that much in hand.
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_design -slew_margin 30 -cap_margin 10
+repair_timing -setup -setup_margin 60 -repair_tns 100
+repair_timing -hold -hold_margin 25
 detailed_placement
 check_placement -verbose -report_file_name $build/5_1_grt_check.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $build/5_1_congestion_repair.rpt

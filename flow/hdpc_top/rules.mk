@@ -5,9 +5,7 @@ TOP_CONFIG = $(CURDIR)/flow/hdpc_top/config.mk
 TOP_ORFS_RESULTS = $(TOP_BUILD)/orfs/results/asap7/hdpc_top/base
 TOP_THREADS = 8
 # The top reads the views of the final partition. CI's trial of the top names the trial views instead.
-# Synthesis needs only the partition's ports, so it reads the trial views in both.
 SLICE_VIEWS ?= build/hdpc_slice/handoff
-TOP_SYNTH_VIEWS = build/hdpc_slice/abstract
 
 # The platform sets DONT_USE_CELLS itself, so the whole list goes on make's command line. DFFHQx4 has no scan twin.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
@@ -38,7 +36,7 @@ TOP_VIEWS = $(SLICE_VIEWS)/hdpc_slice.lef
 TOP_VIEW_FILES = $(addprefix $(SLICE_VIEWS)/,hdpc_slice.lef hdpc_slice_slow.lib hdpc_slice_fast.lib \
 	hdpc_slice_slow.latency hdpc_slice_fast.latency)
 TOP_SYNTH_INPUTS = flow/hdpc_top/config.mk flow/hdpc_top/keep_copies.tcl constraints/hdpc_top.func.sdc \
-	$(sort $(wildcard rtl/*.sv)) $(addprefix $(TOP_SYNTH_VIEWS)/,hdpc_slice.lef hdpc_slice_slow.lib hdpc_slice_fast.lib)
+	$(sort $(wildcard rtl/*.sv)) $(TOP_VIEW_FILES)
 TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/1_synth.v flow/hdpc_top/floorplan.tcl flow/hdpc_top/setup.tcl
 TOP_PDN_INPUTS = $(TOP_BUILD)/2_floorplan.odb flow/hdpc_top/pdn.tcl flow/hdpc_top/bumps.tcl flow/hdpc_top/setup.tcl
 TOP_PLACE_INPUTS = $(TOP_BUILD)/3_pdn.odb flow/hdpc_top/place.tcl flow/hdpc_top/pins.tcl \
@@ -85,11 +83,10 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/inputs/synth.md5
 	@mkdir -p $(TOP_BUILD)
 	@echo "hdpc_top: synthesis in $(TOP_BUILD)/orfs"
 	$(TOP_ORFS) clean_synth > /dev/null
-	$(TOP_ORFS) SLICE_ABSTRACT=$(abspath $(TOP_SYNTH_VIEWS)) synth > $(TOP_BUILD)/1_synth.log 2>&1 || (tail -n 40 $(TOP_BUILD)/1_synth.log; exit 1)
+	$(TOP_ORFS) SLICE_ABSTRACT=$(abspath $(SLICE_VIEWS)) synth > $(TOP_BUILD)/1_synth.log 2>&1 || (tail -n 40 $(TOP_BUILD)/1_synth.log; exit 1)
 	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(TOP_ORFS_RESULTS)/1_synth.odb $(TOP_BUILD)/1_synth.odb
-	SLICE_ABSTRACT=$(abspath $(TOP_SYNTH_VIEWS)) TOP_BUILD=$(TOP_BUILD) openroad -threads $(TOP_THREADS) -no_init -exit \
-		flow/hdpc_top/count_cells.tcl > $(TOP_BUILD)/1_synth_cells.rpt 2>&1 \
+	$(TOP_OPENROAD) flow/hdpc_top/count_cells.tcl > $(TOP_BUILD)/1_synth_cells.rpt 2>&1 \
 		|| (tail -n 30 $(TOP_BUILD)/1_synth_cells.rpt; exit 1)
 	@grep -A 7 "^spine cells" $(TOP_BUILD)/1_synth_cells.rpt
 

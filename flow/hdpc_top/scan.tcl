@@ -252,6 +252,18 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set expected [list pin "u_slice_$slice/scan_out\[$chain\]"]
   }
   set found [source_of [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+
+  # The RTL holds the outputs low outside shift by an AND with scan_en: look through it.
+  lassign $found kind pin
+  if {$kind eq "pin"} {
+    set gate [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {[string match AND2* [[$gate getMaster] getName]]} {
+      set inputs [lsort [list [source_of [[$gate findITerm A] getNet]] [source_of [[$gate findITerm B] getNet]]]]
+      if {$inputs eq [lsort [list $expected {port scan_en}]]} {
+        set found $expected
+      }
+    }
+  }
   if {$found ne $expected} {
     puts "chain $chain: scan_out\[$chain\] comes from $found, not $expected"
     incr broken
