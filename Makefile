@@ -6,7 +6,7 @@ SIGNOFF_THREADS ?= 8
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all test model-test signoff-function signoff-early floorplan-check picture clean signoff signoff-slice \
+.PHONY: all test model-test signoff-function signoff-early floorplan-check picture picture-top clean signoff signoff-slice \
 	signoff-top
 
 all: test
@@ -61,6 +61,13 @@ picture: build/hdpc_slice/3_3_place.odb
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py build/picture/hdpc_slice.def doc/images/hdpc_slice_placed.png \
 		$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
 		asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeregfile_128x64.lef)
+
+# layout picture of the routed top for the README
+picture-top: build/hdpc_top/6_final.def
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $< doc/images/hdpc_top_routed.png \
+		$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+		asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeregfile_128x64.lef) \
+		$(CURDIR)/build/hdpc_slice/handoff/hdpc_slice.lef
 
 clean:
 	rm -rf build/*

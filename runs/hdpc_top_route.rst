@@ -253,3 +253,187 @@ The routed database has 6,574 router markers. Parasitics were not extracted and 
 wires. The static drop was not measured, and
 sign-off was not run on the result. The GDS merges ``build/hdpc_slice/6_final.gds``; the partition's ECO stage
 writes ``7_eco.gds``, and once it lands the top's GDS rule and ``signoff/hdpc_top.toml`` should name that file.
+
+Second routed pass (top_route_4)
+--------------------------------
+
+92% of top_route_3's router markers lay in the south strip between x = 60 and 140 um, at the stream ports,
+where the strip was three row pitches (25.9 um) tall. The input hold buffers crowded it, because every stream
+input wants 60 to 130 ps of hold delay: its minimum input delay of 0 counts from the early arrival at the
+reference register, 5% below a mean of about 760 ps, and the capturing registers sat on leaves up to 120 ps
+later still. A trial that fed the stream registers' leaves from a higher level of the tree made them later, not
+earlier, because the higher nets' drivers stand 200 to 400 um up the spine. The pass therefore changed:
+
+- the south strip to five pitches (43.2 um), which makes the die 235.0 x 872.6 um, and the stream ports' spans to
+  100 um each;
+- the late-leaf threshold of the tree to 30 ps over the spine's mean (60 before), which re-hung 25 leaves;
+- the repairs after the tree to the kit's HB hold cells, which the fractional-drive exclusion had barred;
+- global routing to an adjustment of 0.2, with 24 detailed-route iterations allowed;
+- the stages after synthesis to the routed partition's views (6_final), and the top got an extraction stage.
+
+.. code-block:: text
+
+   after repair, global-route parasitics
+   worst slack max 5.0
+   worst slack min 9.6
+   Total          7606591       1116922           14.68%             0 /  0 /  0
+   [INFO DRT-0199]   Number of violations = 6084.
+   [INFO DRT-0199]   Number of violations = 795.
+   [INFO DRT-0199]   Number of violations = 417.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The spine took 1,684 hold buffers (5,497 before) and 27,786 cells (31,581), and detailed routing ended clean after
+five iterations in 20 minutes. At SS the interface registers sat within -7 to +4 ps of the partitions' registers
+after the tree, and at FF within +5 to +15 ps.
+
+First whole sign-off (top_signoff_1)
+------------------------------------
+
+``signoff run signoff/hdpc_top.toml`` took 65 minutes on 8 threads, with drc last to finish. Routing, drc and lvs
+pass, with no router or DRC marker, and so do bench, coverage (99.0% of lines, 98.5% of branches), mutants,
+equivalence, gate simulation and power (406 mW with the eight partitions). The run ended in SIGNOFF FAIL, mostly
+because the pending rows written before any run named groups that passed. The groups that did fail:
+
+.. list-table:: Misses of top_signoff_1 and what followed
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - group
+     - finding
+     - fix
+   * - structure
+     - ``reg_wdata[31:16]`` unread
+     - listed under ``[[allow]]``: the register map's fields lie in bits 15 to 0
+   * - crossings
+     - 33 crossings from two unnamed ``clk_reg`` flops
+     - Yosys had re-encoded ``u_regport.cross_kind`` as a state machine, flattened, into three flops; the RTL
+       now marks it ``fsm_encoding = "none"``
+   * - macros
+     - the partition's LEF differs from the one the layout was made with
+     - synthesis read the trial LEF; every stage now reads the hand-off views
+   * - sdc
+     - scan output budget of 0 in the functional mode (the check wants more than 0)
+     - the RTL holds ``scan_out[7:0]`` low outside shift by an AND with ``scan_en``, so the 200 ps budget stands
+       again and the 870 ps south-bound wire from ``u_slice_7`` carries no functional path
+   * - ir
+     - VSS 2.19% against 2.0%; VDD not judged, since a source point lay past the end of its strap
+     - M7 straps 0.8 um (0.544), M8 and M9 straps 2.0 um (1.6); source points kept on their strap
+   * - slack
+     - setup -102.6 ps at SS on the unload chain's ``arriving`` fan-out, -90.6 ps on ``scan_out[7]``; hold
+       -26.2 ps at FF on stream inputs
+     - global-route repair margins of 60 ps for setup and 25 ps for hold
+   * - electrical
+     - 101 pins over 320 ps at SS, worst 446 ps
+     - global-route slew margin of 30%
+   * - clocks
+     - clock slew 241 ps at TT on 14 pins of one leaf spread over 200 um; port skew 63.9 ps on one stream
+       register
+     - not fixed (see top_route_5)
+   * - levels
+     - the partition's run predates the RTL change
+     - the partition's sign-off is run again
+
+The extracted long spine wires ran up to 110 ps slower than the global-route estimates on the same nets, which
+is the main gap between top_route_4's +5.0 ps and top_signoff_1's -102.6 ps.
+
+Third routed pass (top_route_5)
+-------------------------------
+
+The fixes above went in together, and the pass ran from synthesis. Its first attempt also repaired every clock
+wire over 60 um ahead of the balancing steps, and setup after the tree's repair stood at -321 ps. That clock
+change was taken out, and setup stayed at -308 ps, so it was not the cause: the flow frees ``scan_en`` for hold
+repair, which made the new AND gates pass the partitions' chains to the scan outputs at the functional period,
+and setup repair stalled on those eight paths (-308 ps) with 256 ``m_axis_tready`` paths behind them
+(-210 ps). With setup to the gated scan outputs cut in the flow only (sign-off's functional mode holds
+``scan_en`` at 0, and its shift mode times them at 10 ns), repair after the tree ended at -38.3 ps. The clock
+wire repair was not tried again, so the 241 ps clock slew stays open.
+
+.. code-block:: text
+
+   after repair, global-route parasitics
+   worst slack max -47.1
+   worst slack min -39.4
+   Total          7544191       1117393           14.81%             0 /  0 /  0
+   [INFO DRT-0199]   Number of violations = 6545.
+   [INFO DRT-0199]   Number of violations = 892.
+   [INFO DRT-0199]   Number of violations = 556.
+   [INFO DRT-0199]   Number of violations = 13.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The global-route hold margin of 25 ps was too broad: it found 4,350 endpoints, most of them scan hops, and took
+the spine to 5,919 hold buffers and 32,052 cells (1,684 and 27,786 in top_route_4), over the plan's 24,000. The
+stream inputs that missed hold were a few hundred; a margin on those alone is the next step. Detailed routing
+still ended clean, in 22 minutes.
+
+Second whole sign-off (top_signoff_2)
+-------------------------------------
+
+``signoff run signoff/hdpc_top.toml -j 10 --record`` on top_route_5 took 61 minutes, with the partition's
+slice_signoff_5 on the same RTL, which levels accepts. Structure, crossings, macros, sdc and the power grid now
+pass: the static drop is 1.53% on VDD and 1.83% on VSS against the top's 2.0%, with both rails judged. The run
+ends in SIGNOFF FAIL on drc, which no pending row named: the M7 power straps widened to 0.8 um break M7.W.2, a
+640 nm maximum width for horizontal M7, in 43 places. They go back to 0.64 um or less at a tighter pitch in the
+next pass, which the drop leaves room for.
+
+.. code-block:: text
+
+   fail rule/M7.W.2: 43 of 'Max. horizontal width of M7 : 640nm' at (90.77, 435.75) in hdpc_top ...
+
+Slack, slew and clock slew stay open:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.048897 ns, s_axis_tdata[157] to u_load_chain.g_stage[0].previous_data[157]$_DFF_P_/D;
+        9 of 11512 endpoints miss
+   fail hold/func/FF: -0.042378 ns, m_axis_tready to u_unload_chain.m_axis_tdata[232]$_DFFE_PP_/D;
+        17 of 11510 endpoints miss
+   fail slew/func/SS: 7 pins over; worst _35964_/Y 0.3935 ns (at most 0.32)
+
+.. list-table:: Top sign-off before and after
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - top_signoff_1 (top_route_4)
+     - top_signoff_2 (top_route_5)
+   * - setup slack at SS
+     - -102.6 ps, 88 endpoints
+     - -48.9 ps, 9 endpoints
+   * - hold slack at FF
+     - -26.2 ps, 127 endpoints
+     - -42.4 ps, 17 endpoints
+   * - pins over the slew limit at SS
+     - 101, worst 446 ps
+     - 7, worst 394 ps
+   * - static drop, VDD and VSS
+     - not judged, 2.19%
+     - 1.53%, 1.83%
+   * - clock slew at TT, port skew at SS
+     - 241.3 ps on 14 pins, 63.9 ps on one register
+     - 74.1 ps on 16 pins, 40.3 ps
+   * - spine cells, hold buffers
+     - 27,786, 1,684
+     - 32,052, 5,919
+   * - router and DRC markers
+     - 0 and 0
+     - 0 and 43 (M7.W.2)
+
+Both remaining timing misses are stream ports: the inputs' paths now carry hold buffers that setup then pays
+for, and the ``m_axis_tready`` fan-out to the 256 unload registers is short on hold at FF. An ECO stage on the
+top's extracted wires, as the partition has, is the next step, with a hold margin on the stream ports only.
+
+Flat timing and scan shift
+--------------------------
+
+``make flat-timing`` on top_route_5 with the partition's ``7_eco`` took 16 minutes at ``FLAT_JOBS=1``. Every
+partition pin group in all eight contexts meets setup at SS and hold at SS. At FF one group misses, hold
+-20.5 ps through ``u_slice_6``'s ``ul`` pins into ``u_unload_chain.chain_data[3]``; the worst partition setup
+slack is +8.9 ps on the ``ul`` pins of the north pair. The top-level stream paths miss as in sign-off (setup
+-48.8 ps at SS, hold -60.1 ps at FF). ``build/flat_timing/flat_timing.tsv`` holds the table. Every loaded net is
+annotated; 1,916 drivers without parasitics drive no load.
+
+``make scan-shift`` passes at both levels on the final netlists: the partition's eight chains of 377 or 378 flops
+in Icarus, and the top's ten chains (3,016 to 3,024 flops through the eight partitions, 5,000 on ``clk`` and 76
+on ``clk_reg``) in Verilator, whose build took 32 minutes.
+

@@ -13,3 +13,11 @@ top_route_2,hdpc_top,f6b05e9,global route,-178.2,-14615.5,-33.2,9799,,,,timing a
 top_route_3,hdpc_top,f6b05e9,detailed route,-43.8,-3502.9,-21.9,0,6574,201016,31581,late leaves on own buffers; timing at global-route repair; 5497 hold buffers; detailed route stopped after round 2 (13937 then 6912 then 6574 markers); GDS merged with the partition's 6_final.gds; spine cells after global route
 slice_route_1,hdpc_slice,f6b05e9,detailed route,-6.1,,-8.5,0,2,19276,34966,first whole sign-off (slice_signoff_1); 2 M4 spacing markers at abutting SRAMs; drop 0.69%; 116 pins over the slew limit
 slice_route_2,hdpc_slice,f6b05e9,detailed route,22.0,0,-12.6,0,0,19276,34421,macro gap and M5 straps at 2.7 um; sign-off OPEN (slice_signoff_2): slack and electrical open; drop 0.37%; 146 pins over the slew limit; ECO stopped with DRT-1231
+slice_eco_1,hdpc_slice,f6b05e9,ECO,22.0,0,10.0,,,19276,,stopped: repair_design saw 13 slew nets on wire-load estimates; killed for the sizing step
+slice_eco_2,hdpc_slice,f6b05e9,ECO detailed route,,,,,311,19276,,DRT-1231 at u_lanes/g_pivot[0].pivot_row[628] SI in iteration 2; second detailed_route in the same session stalled at 311 violations
+slice_eco_3,hdpc_slice,f6b05e9,ECO detailed route,22.5,0,9.8,0,0,19276,34943,18 drivers sized and 3 nets split for slew; 513 hold buffers; DRT-1231 net routed again in a fresh session; 0 violations after 5 iterations; sign-off PASS (slice_signoff_4, slice_signoff_5)
+top_route_4,hdpc_top,f6b05e9,detailed route,5.0,0,9.6,0,0,205077,27786,south strip 43.2 um; HB hold cells (1684 hold buffers); late leaves from +30 ps; partition views from 6_final; timing at global route; 0 router violations after 5 iterations
+top_route_5,hdpc_top,4a7c7f9,detailed route,-47.1,-196.1,-39.4,0,0,205077,32052,fsm_encoding none on cross_kind; scan_out gated by scan_en; grid M7 0.8 and M8/M9 2.0 um; global-route margins setup 60 hold 25 slew 30%; 5919 hold buffers; timing at global route; 0 router violations after 5 iterations
+top_signoff_1,hdpc_top,f6b05e9,sign-off,-102.6,,-26.2,,0,205077,27786,whole run on top_route_4: SIGNOFF FAIL (stale pending rows); open structure crossings macros ir slack clocks electrical levels record
+slice_signoff_5,hdpc_slice,4a7c7f9,sign-off,22.5,0,9.8,0,0,19276,34943,whole run on 7_eco after the top's RTL changes (the bench reads the whole RTL): SIGNOFF PASS; recorded in runs/signoff.csv
+top_signoff_2,hdpc_top,4a7c7f9,sign-off,-48.9,-175.2,-43.4,,43,205077,32052,whole run on top_route_5: SIGNOFF FAIL on drc (M7.W.2 on 0.8 um M7 straps); open slack clocks electrical; IR 1.53/1.83%; recorded in runs/signoff.csv

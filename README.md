@@ -13,12 +13,18 @@ unload streams and a register port.
 *`hdpc_slice` after detailed placement (run slice_route_2): the symbol SRAM column on the east edge, the two
 coefficient SRAMs at mid-height, the spine-facing pins on the west edge.*
 
-**Status: not signed off.** The partition has been through its first full pass to GDS, and its whole `signoff` run
-gives SIGNOFF OPEN: 25 groups pass, and slack and electrical stand in the pending list. The top has been through a
-first pass to GDS that is not clean (6,574 routing markers, setup -43.8 ps at global route) and has no whole
-`signoff` run. Figures come from the flow of commit 0ff8f5c (RTL of commit f6b05e9), each from the run that its row
-names. Figures at the top rest on the partition's views and are estimates, and every figure that touches the SRAMs
-rests on their typical-only models.
+![hdpc_top after routing](doc/images/hdpc_top_routed.png)
+
+*`hdpc_top` after detailed routing and fill (run top_route_5): four mirrored pairs of partitions on the spine,
+the south strip with the stream ports at the bottom.*
+
+**Status: not signed off.** `hdpc_slice` is signed off: its whole `signoff` run gives SIGNOFF PASS
+(slice_signoff_5), on the routed database after its ECO. `hdpc_top` is routed to GDS with no router marker, and its whole
+`signoff` run gives SIGNOFF FAIL on 43 DRC markers of its widened M7 power straps, with slack, slew and clock slew
+open (top_signoff_2, see below).
+Figures come from the flow and RTL of commit 67049da, each from the run that its row names.
+Figures at the top rest on the partition's views and are estimates, and every figure that touches the SRAMs rests
+on their typical-only models.
 
 ## Targets and results
 
@@ -29,21 +35,24 @@ rests on their typical-only models.
 | unload of a 128 x 128 block | about 2,100 cycles (goal 2,100) | 2,048 | bench test=workload |
 | worst-case solve (every candidate last) | stated in the specification | 18,076 | bench test=cases, reverse_triangular_128 |
 | solve at `MUL_OCTETS` = 40 | about 34,000 | 33,070 (op_cycles 2) | make sim40 |
-| cells per partition | about 24,000 (limit 48,000) | 26,775 at first synthesis; 27,433 on the current RTL, 34,421 routed with 5,223 hold buffers | sizing_80, slice_route_2 |
-| cells in the spine | about 12,000 (limit 24,000) | 22,186 at synthesis; 31,581 after global route with 5,497 hold buffers | top_trial_6, top_route_3 |
-| partition utilisation | 54% | 54.4% at the floorplan, 58.3% routed (cells, taps and macros over the core) | slice_route_2 |
-| partition outline | 1:2, width n x 1.728 um, height n x 8.64 um | 100.224 x 198.72 um (1:1.98) | slice_route_2 |
-| placed setup slack at SS, partition | within 5% of 1.0 ns | +132.7 ps placed (TNS 0) | slice_trial_4 |
-| placed setup slack at SS, top | within 5% of 1.0 ns | +27.1 ps, TNS 0 | top_trial_6 |
-| routed setup and hold, partition | clean at SS, TT and FF | setup +22.0 ps; hold -12.6 ps at FF on 66 SRAM write pins | slice_signoff_2 |
-| routed slew, partition | within the Liberty limit | 146 pins over 320 ps at SS, worst 415 ps | slice_signoff_2 |
-| routed setup and hold, top | clean | -43.8 ps and -21.9 ps at global route; not extracted | top_route_3 |
-| partition budgets at the top | legs within the partition budget table | 19 groups within; ld_valid 421.5 ps and ul_data 406.8 ps over 400 | top_trial_6 |
-| SLVT share | at most 32% of cells | 0.2% in the partition | slice_cts_2 |
-| scan chains per partition | 8, every flop on one | 8 chains, 3,019 of 3,019 flops | scripts/check_floorplan.tcl |
-| static IR drop | 0.5% partition, 2.0% top per rail | 0.37% in the partition; top not measured | slice_signoff_2 |
-| DRC and LVS, partition | clean | 0 judged markers; LVS passes (metal traced to pins, the kit has no deck) | slice_signoff_2 |
-| power at TT | stated in the specification | 49.0 mW per partition (SRAMs estimated) | slice_signoff_2 |
+| cells per partition | about 24,000 (limit 48,000) | 27,433 at synthesis, 34,943 routed | slice_signoff_5 |
+| cells in the spine | about 12,000 (limit 24,000) | 22,186 at synthesis; 32,052 after global route, 5,919 of them hold buffers (27,786 with 1,684 in top_route_4) | top_route_5 |
+| partition utilisation | 54% | 54.4% at the floorplan, 58.5% routed (cells, taps and macros over the core) | slice_signoff_5 |
+| partition outline | 1:2, width n x 1.728 um, height n x 8.64 um | 100.224 x 198.72 um (1:1.98) | slice_signoff_5 |
+| top outline | about 230 x 840 um | 235.008 x 872.64 um | top_route_5 |
+| setup and hold, partition | clean at SS, TT and FF | setup +22.5 ps at SS, hold +9.8 ps at FF | slice_signoff_5 |
+| slew, partition | within the Liberty limit | no pin over 320 ps | slice_signoff_5 |
+| setup and hold, top | clean at SS, TT and FF | setup -48.9 ps at SS (9 endpoints), hold -42.4 ps at FF (17 endpoints) | top_signoff_2 |
+| slew, top | within the Liberty limit | 7 pins over 320 ps at SS, worst 394 ps | top_signoff_2 |
+| clock slew and port skew, top | 60 ps and 50 ps | clock slew 74.1 ps on 16 pins; port skew 40.3 ps | top_signoff_2 |
+| flat timing across both levels | every partition pin group met in all eight contexts | every group meets at SS; at FF, hold -20.5 ps through u_slice_6's ul pins; top-level stream paths miss (setup -48.8 ps, hold -60.1 ps) | make flat-timing |
+| partition budgets at the top | legs within the partition budget table | 19 groups within; ld_valid 421.5 ps and ul_data 406.8 ps over 400 (placement estimate) | top_trial_6 |
+| SLVT share | at most 32% of cells | 0.2% in the partition, 4.3% in the spine | slice_signoff_5, top_route_5 |
+| scan chains | every flop on a chain, each shifts | partition 8 chains of 377 or 378 flops; top 10 chains (3,016 to 5,000 flops) all pass | make scan-shift |
+| static IR drop | 0.5% partition, 2.0% top per rail | 0.37% in the partition; VDD 1.53% and VSS 1.83% at the top | slice_signoff_5, top_signoff_2 |
+| DRC and LVS | clean | partition 0 judged markers; top 43 markers of M7.W.2 on its 0.8 um M7 power straps; LVS passes at both (metal traced to pins, the kit has no deck) | slice_signoff_5, top_signoff_2 |
+| power at TT | stated in the specification | 49.0 mW per partition, 406.4 mW for the engine (SRAMs estimated) | slice_signoff_5, top_signoff_2 |
+| line and branch coverage | 90% | 98.5% and 96.6% at the partition, 99.0% and 98.5% at the top | slice_signoff_5, top_signoff_2 |
 
 ## What is closed and what is open
 
@@ -54,22 +63,28 @@ Closed at this commit:
 - The full RTL at `MUL_OCTETS` = 80, which the first synthesis chose over 40 (26,775 against 18,627 cells, with
   24,000 planned). The RTL also runs at 40.
 - The self-checking testbench with nine runs, and the four-state reset simulation in Icarus
-  (`make reset-four-state`). `signoff run --only lock,design,bench,mutants` passes at both levels, and the
-  survivors are argued in runs/mutants_first.rst and runs/mutants_second.rst.
-- Both levels through placement with setup met at SS (runs/hdpc_slice_trial.rst, runs/hdpc_top_trial.rst).
-- The partition through its clock tree, routing and GDS, with hand-off views at SS, TT and FF, its SPEF and a
-  whole sign-off run (runs/hdpc_slice_cts.rst, runs/hdpc_slice_route.rst).
+  (`make reset-four-state`).
+- The partition, signed off: routed, with an ECO stage that repairs slew and hold on the extracted wires, GDS,
+  SPEF and hand-off views at SS, TT and FF (runs/hdpc_slice_route.rst, runs/hdpc_slice_eco.rst).
+- The top routed to GDS with no router marker, extracted, and run through the whole sign-off
+  (runs/hdpc_top_route.rst).
+- The scan shift simulation through every chain at both levels, and flat timing across both levels in OpenSTA,
+  each seen to fail on a bad input.
 
 Open:
 
-- The partition's hold misses at FF and its routed slews. The ECO stage meant to repair them stops in detailed
-  routing (DRT-1231), so the sign-off files are the routed database before it.
-- The top's routed pass: routing markers, setup and hold, extraction and a whole `signoff` run
-  (runs/hdpc_top_route.rst). Its stages read the partition's trial views, which CI can build quickly.
-- Flat timing across both levels, the rebudget and the scan shift simulation.
-- Two legs at the top exceed the partition's 400 ps budgets (`ld_valid`, `ul_data`), although the flat paths meet.
-- CI (`.ci/run` in a clean clone with an empty HOME) passed in 1,291 s at commit c2dc8f1, just over the 20-minute
-  aim. The top's mutant run (412 s) and the partition's flow through its trial views are most of it.
+- The top's DRC (M7 power straps wider than M7.W.2 allows), slack, slew and clock slew, listed in
+  signoff/pending with their figures. The long spine wires run
+  up to 110 ps slower once extracted than the global-route estimates, and the top has no ECO stage on its
+  extracted wires yet, as the partition has.
+- The spine holds 32,052 cells after global route, over the 24,000 planned, because a 25 ps hold margin at global
+  route took 5,919 hold buffers, most of them on scan hops. A margin on the stream ports alone is the next step.
+- Flat timing fails on the same top-level stream paths and on one partition pin group (hold -20.5 ps at FF through
+  `u_slice_6`'s `ul` pins); the single rebudget of the partition from it is not done.
+- RTL freeze is not declared: the last pass changed the register port's synthesis attribute and the scan output
+  gating, each for a sign-off finding.
+- CI (`.ci/run` in a clean clone with an empty HOME) passed in 1,291 s at commit c2dc8f1; it has not been run on
+  this commit.
 
 signoff/pending lists each open sign-off item.
 
@@ -85,11 +100,12 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the model's self-test, the bench at both sizes, the four-state reset simulation, the partition's flow
 through global placement with its checks, `signoff run --only lock,design,bench,mutants` at both levels,
-`signoff run --early` at both levels, and the floorplan, scan and budget check. `make hdpc_slice-place`,
-`make hdpc_slice-abstract` (clock tree, repair and trial views) and `make hdpc_top-place` build the levels through
-placement. `make hdpc_slice-handoff` takes the partition to GDS, SPEF and hand-off views, and `make hdpc_top-gds`
-takes the top to GDS. `signoff run signoff/hdpc_slice.toml -j 8 --out build/signoff/slice` runs the whole
-partition sign-off in about 11 minutes.
+`signoff run --early` at both levels (the top's on the partition's trial views), and the floorplan, scan and
+budget check. `make hdpc_slice-handoff` takes the partition through its ECO to GDS, SPEF and hand-off views
+(about 2 hours on 8 threads from a clean checkout), and `make hdpc_top-gds hdpc_top-spef` takes the top to GDS
+and SPEF (about 1 hour more). `make signoff` does both, runs the whole sign-off at each level (about 15 and 65
+minutes) and then `make scan-shift` (about 30 minutes, most of it building the top in Verilator) and
+`make flat-timing` (about 7 minutes at `FLAT_JOBS=2`, 8 GB a process).
 
 | folder | contents |
 |---|---|
