@@ -83,8 +83,8 @@ Open:
   `u_slice_6`'s `ul` pins); the single rebudget of the partition from it is not done.
 - RTL freeze is not declared: the last pass changed the register port's synthesis attribute and the scan output
   gating, each for a sign-off finding.
-- CI (`.ci/run` in a clean clone with an empty HOME) passed in 1,291 s at commit c2dc8f1; it has not been run on
-  this commit.
+- CI (`.ci/run` in a clean clone with an empty HOME) passed in 1,525 s at commit 0014613, over the 20-minute aim.
+  The top's mutant run and the partition's flow to its trial views are most of it.
 
 signoff/pending lists each open sign-off item.
 
