@@ -25,10 +25,10 @@ test: model-test sim sim40 reset-four-state signoff-function hdpc_slice-ci floor
 model-test:
 	$(PYTHON) model/test_model.py
 
-# bench, design and mutants at both levels
+# bench, design, mutants and coverage at both levels
 signoff-function:
-	signoff run signoff/hdpc_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/ci_top
-	signoff run signoff/hdpc_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/ci_slice
+	signoff run signoff/hdpc_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out build/signoff/ci_top
+	signoff run signoff/hdpc_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out build/signoff/ci_slice
 
 # floorplan, scan and budget targets on the placed partition
 floorplan-check: build/hdpc_slice/3_place_report.log
@@ -63,7 +63,7 @@ picture: build/hdpc_slice/3_3_place.odb
 		asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeregfile_128x64.lef)
 
 # layout picture of the routed top for the README
-picture-top: build/hdpc_top/6_final.def
+picture-top: build/hdpc_top/7_eco.def
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py $< doc/images/hdpc_top_routed.png \
 		$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
 		asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeregfile_128x64.lef) \

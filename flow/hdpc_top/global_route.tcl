@@ -34,13 +34,14 @@ report_tns -digits 1
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
-# Repair on the routed estimates, then route the changed nets again. On the extracted wires of the first clean
-# routed pass, the long spine nets were up to 110 ps slower, the stream inputs' hold 21 ps shorter and the worst
-# slew 446 ps against 320, so every repair keeps that much in hand.
+# Repair on the routed estimates, then route the changed nets again. In the first routed pass the extracted long
+# spine wires ran up to 110 ps slower and the worst slew was 446 ps against 320, so setup and slew keep that much
+# in hand. Setup repair removes no buffer: removing hold buffers of the stage before made the stream inputs miss
+# hold, and hold repair then overshot into a setup miss of 47 ps.
 global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 10
-repair_timing -setup -setup_margin 60 -repair_tns 100
-repair_timing -hold -hold_margin 25
+repair_timing -setup -setup_margin 60 -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose -report_file_name $build/5_1_grt_check.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $build/5_1_congestion_repair.rpt

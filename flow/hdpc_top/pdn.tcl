@@ -17,12 +17,14 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 straps across the whole die, crossing the partitions' M6 straps every 10.8 um
-add_pdn_stripe -grid top -layer M7 -width 0.8 -spacing 4.6 -pitch 10.8 -offset 2.0 -snap_to_grid
+# M7 straps across the whole die, crossing the partitions' M6 straps, a strap of each rail every 8.1 um. The deck
+# allows horizontal M7 at most 640 nm wide (M7.W.2), which 0.8 um straps broke; 0.6 um straps at this pitch keep
+# the same share of M7 for power as 0.8 um every 10.8 um did.
+add_pdn_stripe -grid top -layer M7 -width 0.6 -spacing 3.45 -pitch 8.1 -offset 2.0 -snap_to_grid
 
-# M8 and M9 carry only power, a 2.0 um strap of each rail every 12.5 um. With 1.6 um straps and 0.544 um on M7
-# the top's drop was 2.19% on VSS against its 2.0% share. The M9 straps are laid so that one strap of each rail
-# runs under every pad of that rail.
+# M8 and M9 carry only power, a 2.0 um strap of each rail every 12.5 um. With 1.6 um straps, and 0.544 um on M7
+# every 10.8 um, the top's drop was 2.19% on VSS against its 2.0% share. The M9 straps are laid so that one strap
+# of each rail runs under every pad of that rail.
 set mesh_width 2.0
 set mesh_pitch 12.5
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
