@@ -13,6 +13,88 @@ set_wire_rc -clock -layer M5
 # registers on a register tree below it, and delays the register tree by the partitions' Liberty insertion.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
+
+# Split the clock nets whose sinks lie far apart. The interface registers sit in thin columns beside their
+# partitions' pins, and the tree builder's clusters of them spanned up to 157 um, where clock pins saw 117 ps of
+# slew at SS. Each such net is cut along its longer side until every part spans at most the limit, and each part
+# but the one nearest the driver gets a copy of the driver at its centre, fed from the driver's own input net, so
+# that its sinks stay at the same depth. Leaf nets come first, then the nets that drive the leaf buffers.
+proc sink_groups {sinks limit} {
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || max($span_x, $span_y) <= $limit} {
+    return [list $sinks]
+  }
+  set sorted [lsort -real -index [expr {$span_x > $span_y ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [sink_groups [lrange $sorted $half end] $limit]]
+}
+
+proc split_clock_nets {nets limit prefix} {
+  set block [ord::get_db_block]
+  set copies {}
+  foreach net $nets {
+    set driver [[$net getFirstOutput] getInst]
+    lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+    set groups [sink_groups $sinks $limit]
+    if {[llength $groups] < 2} continue
+    set centres {}
+    set nearest 0
+    foreach group $groups {
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / [llength $group]}]
+      set distance [expr {abs($x - [ord::dbu_to_microns $driver_x]) + abs($y - [ord::dbu_to_microns $driver_y])}]
+      if {[llength $centres] == 0 || $distance < $best} {
+        set best $distance
+        set nearest [llength $centres]
+      }
+      lappend centres [list $x $y]
+    }
+    set index -1
+    foreach group $groups centre $centres {
+      if {[incr index] == $nearest} continue
+      set name ${prefix}_[expr {[llength $copies] + 1}]
+      set copy [odb::dbInst_create $block [$driver getMaster] $name]
+      $copy setLocation [expr {int([ord::microns_to_dbu [lindex $centre 0]])}] [expr {int([ord::microns_to_dbu [lindex $centre 1]])}]
+      $copy setPlacementStatus PLACED
+      set copy_net [odb::dbNet_create $block ${prefix}_net_[expr {[llength $copies] + 1}]]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect [[$driver findITerm A] getNet]
+      [$copy findITerm Y] connect $copy_net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      lappend copies $copy
+    }
+  }
+  return $copies
+}
+
+set block [ord::get_db_block]
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[string match clknet_leaf_*_clk_regs [$net getName]]} { lappend leaf_nets $net }
+}
+set leaf_copies [split_clock_nets $leaf_nets 40 clkbuf_leaf_split]
+set parent_nets {}
+foreach net $leaf_nets {
+  set parent [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  if {[lsearch $parent_nets $parent] < 0} { lappend parent_nets $parent }
+}
+set parent_copies [split_clock_nets $parent_nets 80 clkbuf_branch_split]
+puts "clock nets split: [llength $leaf_copies] leaf buffers and [llength $parent_copies] branch buffers added"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement

@@ -13,7 +13,6 @@ foreach corner {slow fast} {
 }
 source $platform/setRC.tcl
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}]
-unset_dont_use [get_lib_cells HB*_ASAP7*]
 set ::clock_tree_built 1
 read_sdc constraints/hdpc_top.func.sdc
 set_propagated_clock [all_clocks]
@@ -121,7 +120,7 @@ proc split_clock_leaves {limit} {
   set count 0
   dict for {net inst} $leaves {
     set loads [$net getITerms]
-    if {[llength $loads] < 5} continue
+    if {[llength $loads] < 3} continue
     lassign [split_loads $net] near far
     lassign [[$inst findITerm Y] getAvgXY] found dx dy
     lassign $near near_iterms nx ny
@@ -291,6 +290,10 @@ split_slew_nets
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -skip_buffer_removal
 shorten_hold_cells 10
+
+# Free the HB hold cells for hold repair only. With them free from the start, repair_design, which sees new wires
+# only as wire-load estimates, took HB1xp67 cells as long-wire buffers, and one of them drove 34 fF at 800 ps.
+unset_dont_use [get_lib_cells HB*_ASAP7*]
 repair_timing -hold -hold_margin 10
 pad_hold_endpoints 10
 
