@@ -437,3 +437,47 @@ annotated; 1,916 drivers without parasitics drive no load.
 in Icarus, and the top's ten chains (3,016 to 3,024 flops through the eight partitions, 5,000 on ``clk`` and 76
 on ``clk_reg``) in Verilator, whose build took 32 minutes.
 
+
+Fourth routed pass and the first top ECO (top_route_6, top_eco_1)
+-----------------------------------------------------------------
+
+The pass ran from the power grid with three changes. The M7 straps went to 0.6 um every 8.1 um, the same share of
+M7 as before and within M7.W.2. Setup repair at global route keeps its buffers (``-skip_buffer_removal``), and
+hold repair there takes a margin of 10 ps. A count of the hold cells by stage corrected the third pass's
+diagnosis: the tree's repair had placed 1,771 of them and global route 4,148, most on scan hops, so the 25 ps
+margin at global route was the cause. This pass had 1,945 hold cells after global route, and global routing took
+6 minutes instead of 36.
+
+.. code-block:: text
+
+   before repair, global-route parasitics
+   worst slack max -46.9
+   worst slack min -15.5
+   after repair, global-route parasitics
+   worst slack max -24.6          (13 endpoints, all s_axis_tdata into g_stage[0])
+   worst slack min 6.3
+   Total          7525453       1143367           15.19%             0 /  0 /  0
+   [INFO DRT-0199]   Number of violations = 7398 ... 807 ... 479 ... 12 ... 0.
+
+The stream inputs still carry three HB4 cells each (about 400 ps at SS). Their window is narrow: a minimum input
+delay of 0 counts from the early arrival at the reference register, with 5% OCV on about 780 ps of insertion and no
+reconvergence credit, so hold at FF needs 70 to 95 ps of path, and an HB4 cell is 40 ps at FF but 130 ps at SS.
+
+The new ECO stage (``flow/hdpc_top/eco.tcl``) read ``6_final`` with its extracted SPEF. Its own timing agreed with
+top_signoff_2 on the third pass's database (9 setup and 17 hold endpoints, the same 393.5 ps worst slew). On this
+pass it split 10 clock leaves, sized 8 slew drivers, and its setup repair reached +5.9 ps by 29 Vt swaps. Routing
+ended clean after one DRT-1231 retry. The extracted result was far worse, though:
+
+.. code-block:: text
+
+   worst slack max -275.8    (1,118 endpoints; m_axis_tready to u_unload_chain.beat_taken)
+   u_unload_chain.beat_taken$_SDFF_PP0_/D  320.00  821.62 -501.62 (VIOLATED)
+   wire16219/Y                             320.00  800.83 -480.83 (VIOLATED)
+
+The stage had freed the HB hold cells from its start, and ``repair_design``, which sees wires it has just made only
+as wire-load estimates, took 17 ``HB1xp67`` cells as long-wire buffers. The ECO now frees them only for hold
+repair. Its 10 leaf splits also left the worst clock pins at 106 ps at SS: those leaves spanned up to 157 um of a
+thin register column, so halves were still too long. That led to the fifth pass.
+
+A whole sign-off run on this database (``--out build/signoff/hdpc_top_6``, not recorded) still gave the grid
+figures: the static drop is 1.90% on VDD and 1.40% on VSS against 2.0%, and routing, LVS, power and macros pass.

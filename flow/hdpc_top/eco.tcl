@@ -193,7 +193,26 @@ proc split_slew_nets {} {
     if {[$net getFirstOutput] ne "NULL" && [$net getSigType] ne "CLOCK"} { dict set nets $net 1 }
   }
   foreach net [dict keys $nets] {
-    if {[llength [$net getITerms]] < 5} continue
+    if {[llength [$net getITerms]] < 5} {
+      # a long wire to a few loads gets a repeater halfway between its driver and their centre
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+      set x [expr {($driver_x + $sum_x / [llength $pins]) / 2}]
+      set y [expr {($driver_y + $sum_y / [llength $pins]) / 2}]
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name slew_repeater_[incr split] -net_name slew_repeater_net_$split
+      continue
+    }
     foreach group [split_loads $net] {
       lassign $group iterms x y
       set pins [lmap iterm $iterms { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
@@ -286,13 +305,15 @@ puts "clock leaves split: [split_clock_leaves $clock_slew_limit]"
 size_slew_drivers
 split_slew_nets
 
-# Repair on the routed wires. Setup repair removes no buffer, so that it undoes no hold repair.
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -skip_buffer_removal
+# Repair setup on the routed wires. Setup repair removes no buffer, so that it undoes no hold repair.
+# repair_design is left out: it sees its own new wires only as wire-load estimates, and in the second top ECO
+# its long-wire buffers (BUFx2 driving 31 fF, 156 ps of slew) made 700 endpoints miss setup by up to 57 ps. For
+# the same reason setup repair only sizes and swaps cells.
+repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_buffering
 shorten_hold_cells 10
 
-# Free the HB hold cells for hold repair only. With them free from the start, repair_design, which sees new wires
-# only as wire-load estimates, took HB1xp67 cells as long-wire buffers, and one of them drove 34 fF at 800 ps.
+# Free the HB hold cells for hold repair only. With them free from the start, repair_design took HB1xp67 cells as
+# long-wire buffers in the first top ECO, and one of them drove 34 fF at 800 ps.
 unset_dont_use [get_lib_cells HB*_ASAP7*]
 repair_timing -hold -hold_margin 10
 pad_hold_endpoints 10
