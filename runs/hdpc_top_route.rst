@@ -481,3 +481,99 @@ thin register column, so halves were still too long. That led to the fifth pass.
 
 A whole sign-off run on this database (``--out build/signoff/hdpc_top_6``, not recorded) still gave the grid
 figures: the static drop is 1.90% on VDD and 1.40% on VSS against 2.0%, and routing, LVS, power and macros pass.
+
+Fifth routed pass (top_route_7, top_eco_2 and top_eco_3)
+--------------------------------------------------------
+
+The tree builder's clusters follow the interface registers, which sit in thin columns beside the partitions'
+pins. One leaf of 18 registers ran from y = 157 to 314 um at x = 107 um, and the nets that feed the leaf buffers
+spanned up to 200 um, with 179 ps of slew at the leaf buffers' inputs. The builder's own settings did not help:
+with ``-sink_clustering_size 12 -sink_clustering_max_diameter 25`` the leaves still spanned up to 184 um, and 34
+clock pins stayed over 60 ps at SS on the placement estimates (39 with the defaults). ``cts.tcl`` now cuts every
+leaf net to at most 40 um and every net that feeds leaf buffers to at most 80 um, each part behind a copy of the
+driver fed from the driver's own input net, before the late leaves are moved and the tree is delayed.
+
+.. code-block:: text
+
+   clock nets split: 78 leaf buffers and 22 branch buffers added
+   clock pins over 60 at SS (placement estimate): 8, worst 71.7   (39, worst 111.0, in top_route_6)
+   slow: spine registers mean 770.5 (721.0 to 815.7)               (767.5, 729.0 to 832.8)
+
+Global route ended at -70.8 ps of setup on the stream inputs (65 endpoints) and -3.9 ps of hold, with 2,082 hold
+cells, and detailed routing ended clean after seven iterations in 23 minutes. On the extracted wires before the ECO, setup
+was -104.2 ps on 198 endpoints, hold +0.2 ps, and only the eight partition clock pins (behind their BUFx2 delay
+buffers, 72 ps) were over 60 ps at SS.
+
+The first ECO run on this pass (top_eco_2) was killed by the kernel while it routed, because a whole sign-off run
+held 11 GB beside its 24 GB; a top detailed route is run alone since. Its second run ended clean, but on the
+extracted wires 701 endpoints missed setup by up to 57.1 ps. ``repair_design`` had buffered long wires that it
+sees only as wire-load estimates, and one of its ``BUFx2`` cells drove 31 fF at 156 ps of slew in the middle of
+``u_sequencer.rows``, which added 150 ps to 665 paths. The ECO now leaves ``repair_design`` out, lets setup repair
+only size and swap cells, and gives a slow wire with few loads a ``BUFx12f`` repeater halfway (top_eco_3).
+
+On top_eco_3 the ECO split no clock leaf (none was over 60 ps at SS), sized four slew drivers and put one
+repeater on a long wire, swapped the Vt of 118 cells for setup and added 107 hold buffers. Detailed routing of the
+478 touched nets ended clean. On its extracted wires:
+
+.. code-block:: text
+
+   before the ECO (6_final)           after the ECO (7_eco)
+   worst slack max -104.2             worst slack max -26.2
+   failing setup endpoints: 198       failing setup endpoints: 11
+   worst slack min 0.2                worst slack min 10.0
+   3 pins over the slew limit         no pin over the slew limit
+   clock pins over 60 ps at SS: the eight partition clock pins only, before and after
+
+The 11 misses are the stream paths. Their hold cells have to give 70 to 95 ps at FF, which costs three to four
+times as much at SS, and the window between the two closes by a few tens of picoseconds wherever the capturing
+register's leaf sits late.
+
+Flat timing on top_eco_3
+------------------------
+
+``make flat-timing FLAT_JOBS=2`` on top_eco_3 with the partition's ``7_eco`` took 6 minutes. Every partition pin
+group meets setup at SS and hold at SS and FF in all eight contexts of both modes. The least setup slack is
++180.2 ps (the ``ul`` pins of ``u_slice_7``) and the least hold slack +8.9 ps at FF (the ``ul`` pins of
+``u_slice_6``, -20.5 ps on top_route_5). Only top-level stream paths miss: setup -32.3 ps at SS from
+``m_axis_tready`` into ``u_unload_chain.m_axis_tdata``, and hold -1.1 ps at FF from ``s_axis_tvalid`` into
+``u_load_chain.row_count``. Every loaded net is annotated.
+
+Third whole sign-off (top_signoff_4)
+------------------------------------
+
+``signoff run signoff/hdpc_top.toml -j 8 --record`` on top_eco_3 took 65 minutes and ended in SIGNOFF OPEN,
+with slack the only open group. DRC, LVS, routing, the grid, IR, clocks, electrical, crossings, macros, sdc,
+power, coverage and mutants pass.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.027976 ns (at least 0), m_axis_tready to u_unload_chain.m_axis_tdata[219]$_DFFE_PP_/D;
+        11 of 11512 endpoints miss, by 0.1551 ns in all
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+
+.. list-table:: Top sign-off before and after
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - top_signoff_2 (top_route_5)
+     - top_signoff_4 (top_eco_3)
+   * - setup slack at SS
+     - -48.9 ps, 9 endpoints
+     - -28.0 ps, 11 endpoints
+   * - hold slack, worst corner
+     - -43.4 ps, 17 endpoints
+     - +10.0 ps
+   * - pins over the slew limit
+     - 7, worst 394 ps
+     - none
+   * - clock slew at TT, skew, port skew
+     - 74.1 ps on 16 pins, 121.8 ps, 40.3 ps
+     - 34.7 ps, 115.0 ps, 37.6 ps
+   * - static drop
+     - 1.53% VDD, 1.83% VSS
+     - 1.90% VDD, 1.40% VSS
+   * - DRC
+     - 43 markers of M7.W.2
+     - none judged

@@ -21,3 +21,10 @@ top_route_5,hdpc_top,4a7c7f9,detailed route,-47.1,-196.1,-39.4,0,0,205077,32052,
 top_signoff_1,hdpc_top,f6b05e9,sign-off,-102.6,,-26.2,,0,205077,27786,whole run on top_route_4: SIGNOFF FAIL (stale pending rows); open structure crossings macros ir slack clocks electrical levels record
 slice_signoff_5,hdpc_slice,4a7c7f9,sign-off,22.5,0,9.8,0,0,19276,34943,whole run on 7_eco after the top's RTL changes (the bench reads the whole RTL): SIGNOFF PASS; recorded in runs/signoff.csv
 top_signoff_2,hdpc_top,4a7c7f9,sign-off,-48.9,-175.2,-43.4,,43,205077,32052,whole run on top_route_5: SIGNOFF FAIL on drc (M7.W.2 on 0.8 um M7 straps); open slack clocks electrical; IR 1.53/1.83%; recorded in runs/signoff.csv
+top_route_6,hdpc_top,4a7c7f9,detailed route,-24.6,-130.4,6.3,0,0,205077,,M7 straps 0.6 um every 8.1 um; global-route setup repair keeps buffers and hold margin 10 ps (1945 hold cells); timing at global route; 0 router violations after 5 iterations
+top_eco_1,hdpc_top,4a7c7f9,ECO detailed route,-275.8,,-6.9,,0,205077,,first top ECO on top_route_6 with its SPEF: HB1xp67 cells taken by repair_design as long-wire buffers (821.6 ps slew at beat_taken); timing on the extracted wires after the ECO
+top_signoff_3,hdpc_top,4a7c7f9,sign-off,-276.8,,-6.9,,0,205077,,whole run on top_eco_1 (not recorded): drc passes (0 judged markers) and IR 1.90/1.40%; slack clocks electrical open
+top_route_7,hdpc_top,4a7c7f9,detailed route,-70.8,-1034.7,-3.9,0,0,205077,,clock nets split to 40 um (leaves) and 80 um (branches): 78 leaf and 22 branch buffers; 2082 hold cells; timing at global route; 0 router violations after 7 iterations
+top_eco_2,hdpc_top,4a7c7f9,ECO detailed route,-57.1,,10.0,,0,205077,,first run killed for memory beside a sign-off run; second run clean; repair_design's BUFx2 long-wire buffers made 701 endpoints miss setup; extracted timing
+top_eco_3,hdpc_top,4a7c7f9,ECO detailed route,-26.2,,10.0,,0,205077,28414,no repair_design and no setup buffering; 118 Vt swaps and 107 hold buffers; 11 stream endpoints miss setup; extracted timing; cells without taps and fill (2189 hold cells)
+top_signoff_4,hdpc_top,4a7c7f9,sign-off,-28.0,-155.1,10.0,,0,205077,28414,whole run on top_eco_3: SIGNOFF OPEN on slack alone (11 stream endpoints); drc clocks electrical ir pass; clock slew 34.7 ps; IR 1.90%; recorded in runs/signoff.csv
