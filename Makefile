@@ -63,7 +63,7 @@ picture: build/hdpc_slice/3_3_place.odb
 		asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeregfile_128x64.lef)
 
 # layout picture of the routed top for the README
-picture-top: build/hdpc_top/7_eco.def
+picture-top: build/hdpc_top/8_eco.def
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py $< doc/images/hdpc_top_routed.png \
 		$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
 		asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeregfile_128x64.lef) \

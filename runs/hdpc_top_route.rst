@@ -577,3 +577,100 @@ power, coverage and mutants pass.
    * - DRC
      - 43 markers of M7.W.2
      - none judged
+
+Second top ECO (top_eco_4)
+--------------------------
+
+The 11 endpoints that top_signoff_4 left were not stream-input hold cells, as the earlier record guessed, but the
+``m_axis_tready`` paths into ``u_unload_chain.m_axis_tdata``. Read on top_eco_3's extracted wires, one at SS and one
+at FF with sign-off's parasitics, each of them passed through ``place11862`` (``BUFx10``, 62 loads, 76 fF), whose
+wire to its farthest loads took 78 to 92 ps and whose slow edge then doubled the next cell's delay:
+
+.. code-block:: text
+
+   place11862/Y    BUFx10_ASAP7_75t_SL   62 loads   1392.5
+   clone16418/Y    BUFx4_ASAP7_75t_R                1578.8   (186.2 ps: 78 ps of wire, then a 36 ps input edge)
+   slack at u_unload_chain.m_axis_tdata[20]/D                  -19.0
+
+The loads of that net lie in a box of 25 x 26 um; the extracted net had 7.8 kOhm over 233 resistors on M2 and M3,
+where the ECO's estimate gave the cell after it 117 ps in place of 186. Four of the 11 paths also ended in an
+``HB4xp67`` hold cell (104 ps at SS), with 46 to 60 ps of hold to spare at FF. The first ECO could not see either:
+it repairs with its new wires estimated, and the ECO session showed +5.5 ps where sign-off read -28.0 ps.
+
+``eco_paths.tcl`` is a second ECO stage (``8_eco``) on the first one's extracted wires. It splits a net on a path
+under 10 ps of setup whose wire to a load takes over 30 ps and which has more than 16 loads, into groups of at most
+16 loads by halves along the longer side, each behind a ``BUFx6f`` at the group's centre; it then sizes for setup,
+takes hold cells down a size on paths under 30 ps while their endpoint keeps 15 ps of hold, and repairs hold with a
+10 ps margin. On top_eco_3 it split one net (``net11862``, 62 loads, into four groups), took 33 hold cells down a
+size, swapped the Vt of six cells, upsized one and added two hold buffers; detailed routing of the 92 touched nets
+ended clean in 22 minutes. On its own extracted wires, with both corners loaded:
+
+.. code-block:: text
+
+   before (7_eco)                       after (8_eco)
+   worst slack max -26.2                worst slack max 15.4
+   failing setup endpoints: 11          failing setup endpoints: 0
+   worst slack min 10.0                 worst slack min 10.0
+   u_unload_chain.m_axis_tdata[219]/D: -26.2 -> +59.0;  m_axis_tdata[20]/D: -19.0 -> +67.1
+
+The spine has 28,420 cells without taps and fill (28,414 before), 2,191 of them hold buffers.
+
+Flat timing on top_eco_4
+------------------------
+
+``make flat-timing FLAT_JOBS=2`` on top_eco_4 with the partition's ``7_eco``: every partition pin group meets setup
+at SS and hold at SS and FF in all eight contexts of both modes; the least setup slack is +180.8 ps (the ``ul``
+pins of ``u_slice_7``) and the least hold +9.3 ps at FF (the ``ul`` pins of ``u_slice_6``). The design's setup
+meets at +15.4 ps at SS. One top-level path misses hold at FF by 0.7 ps, from ``s_axis_tvalid`` into
+``u_load_chain.row_count[5]``, where the top's own timing at FF reads +9.2 ps. The two runs read the same SDC, but
+the flat run draws the reference register of ``at_mean_arrival`` from every register of the flat design, the
+partitions' among them, and the top from its own; how much of the 9.9 ps between them that accounts for was not
+measured. Every loaded net is annotated.
+
+Fourth whole sign-off (top_signoff_5)
+-------------------------------------
+
+``signoff run signoff/hdpc_top.toml -j 8 --record`` on top_eco_4 (``8_eco.odb`` and ``8_eco.gds``) took 66 minutes
+and ended in SIGNOFF PASS, with every group passing (antenna, frozen, rebuilt, faults and record not applicable).
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF PASS hdpc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Top timing in top_signoff_5, worst slack in ps
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - func
+     - +15.4
+     - +160.6
+     - +231.5
+     - +27.4
+     - +17.2
+     - +9.2
+   * - shift
+     - +107.0
+     - +345.8
+     - +472.2
+     - +27.4
+     - +17.2
+     - +9.2
+
+No endpoint misses, so the total negative slack is 0 at every corner. The worst setup path runs from
+``u_unload_chain.arriving[8]`` to ``u_unload_chain.chain_data[1][184]``, and the worst hold path from
+``s_axis_tvalid`` to ``u_load_chain.row_count[5]``. No pin is over the slew or capacitance limit (worst slew
+315.9 ps at ``wire13500/A`` against 320). Clock slew is 34.6 ps at TT, port skew 37.7 ps, skew 114.1 ps and mean
+insertion 754 ps at SS. The drop is 1.90% on VDD and 1.40% on VSS. Power is 406.9 mW at TT, 392.4 mW of it in the
+partitions and their SRAM estimates. DRC shows no judged marker; LVS traces the GDS's metal to the cells' pins.

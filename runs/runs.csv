@@ -28,3 +28,5 @@ top_route_7,hdpc_top,4a7c7f9,detailed route,-70.8,-1034.7,-3.9,0,0,205077,,clock
 top_eco_2,hdpc_top,4a7c7f9,ECO detailed route,-57.1,,10.0,,0,205077,,first run killed for memory beside a sign-off run; second run clean; repair_design's BUFx2 long-wire buffers made 701 endpoints miss setup; extracted timing
 top_eco_3,hdpc_top,4a7c7f9,ECO detailed route,-26.2,,10.0,,0,205077,28414,no repair_design and no setup buffering; 118 Vt swaps and 107 hold buffers; 11 stream endpoints miss setup; extracted timing; cells without taps and fill (2189 hold cells)
 top_signoff_4,hdpc_top,4a7c7f9,sign-off,-28.0,-155.1,10.0,,0,205077,28414,whole run on top_eco_3: SIGNOFF OPEN on slack alone (11 stream endpoints); drc clocks electrical ir pass; clock slew 34.7 ps; IR 1.90%; recorded in runs/signoff.csv
+top_eco_4,hdpc_top,4a7c7f9,ECO detailed route,15.4,0.0,10.0,,0,205077,28420,second ECO (eco_paths.tcl) on top_eco_3's extracted wires: net11862 (62 loads) split into four groups; 33 hold cells a size down; 6 Vt swaps and 1 upsize; 2 hold buffers; 92 nets rerouted clean; extracted timing with both corners loaded
+top_signoff_5,hdpc_top,4a7c7f9,sign-off,15.4,0.0,9.2,,0,205077,28420,whole run on top_eco_4: SIGNOFF PASS (29 groups); setup +15.4 ps at SS and hold +9.2 ps at FF in both modes; clock slew 34.6 ps; IR 1.90/1.40%; 406.9 mW; recorded in runs/signoff.csv

@@ -1,9 +1,9 @@
 # Flat timing of the top and its partitions
 
 FLAT_BUILD = build/flat_timing
-FLAT_TOP_NETLIST ?= build/hdpc_top/7_eco.v
+FLAT_TOP_NETLIST ?= build/hdpc_top/8_eco.v
 FLAT_SLICE_NETLIST ?= build/hdpc_slice/7_eco.v
-FLAT_TOP_SPEF ?= build/hdpc_top/7_eco.spef
+FLAT_TOP_SPEF ?= build/hdpc_top/8_eco.spef
 FLAT_SLICE_SPEF ?= build/hdpc_slice/7_eco.spef
 FLAT_STA ?= /usr/local/bin/sta
 FLAT_RUNS = func_ss func_ff shift_ss shift_ff

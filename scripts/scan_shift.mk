@@ -2,7 +2,7 @@
 
 PYTHON ?= python3
 SCAN_SLICE_NETLIST ?= build/hdpc_slice/7_eco.v
-SCAN_TOP_NETLIST ?= build/hdpc_top/7_eco.v
+SCAN_TOP_NETLIST ?= build/hdpc_top/8_eco.v
 SCAN_SLICE_LOG ?= build/hdpc_slice/3_2_scan_stitch.log
 SCAN_TOP_LOG ?= build/hdpc_top/4_1_scan.log
 SCAN_DIR ?= build/scan_shift

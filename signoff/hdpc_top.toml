@@ -10,8 +10,8 @@ slice_typical = "build/hdpc_slice/handoff/hdpc_slice_typical.lib"
 
 [files]
 synth = "build/hdpc_top/1_synth.v"
-odb = "build/hdpc_top/7_eco.odb"
-gds = "build/hdpc_top/7_eco.gds"
+odb = "build/hdpc_top/8_eco.odb"
+gds = "build/hdpc_top/8_eco.gds"
 
 [[mode]]
 name = "func"

@@ -233,8 +233,9 @@ proc shorten_hold_cells {hold_margin} {
   set misses {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
     set cells {}
-    foreach point [get_property [get_property $path_end path] points] {
-      set name [get_full_name [get_property [get_property $point pin] instance]]
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port]} continue
+      set name [get_full_name [$pin instance]]
       if {[string match hold* $name] && [lsearch $cells $name] < 0} { lappend cells $name }
     }
     if {[llength $cells]} { lappend misses [list [get_full_name [get_property $path_end endpoint]] $cells] }

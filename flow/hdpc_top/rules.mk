@@ -17,7 +17,7 @@ TOP_OPENROAD = SLICE_ABSTRACT=$(abspath $(SLICE_VIEWS)) TOP_BUILD=$(TOP_BUILD) \
 	openroad -threads $(TOP_THREADS) -no_init -exit
 
 .PHONY: hdpc_top-synth hdpc_top-floorplan hdpc_top-pdn hdpc_top-place hdpc_top-scan hdpc_top-cts hdpc_top-route \
-	hdpc_top-eco hdpc_top-gds hdpc_top-spef hdpc_top-early top-inputs-changed
+	hdpc_top-eco hdpc_top-path-eco hdpc_top-gds hdpc_top-spef hdpc_top-early top-inputs-changed
 
 hdpc_top-synth: $(TOP_BUILD)/1_synth.v
 hdpc_top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -27,8 +27,9 @@ hdpc_top-scan: $(TOP_BUILD)/4_1_scan.odb
 hdpc_top-cts: $(TOP_BUILD)/4_3_cts_repair.odb
 hdpc_top-route: $(TOP_BUILD)/6_final.odb
 hdpc_top-eco: $(TOP_BUILD)/7_eco.odb
-hdpc_top-gds: $(TOP_BUILD)/7_eco.gds
-hdpc_top-spef: $(TOP_BUILD)/7_eco.spef
+hdpc_top-path-eco: $(TOP_BUILD)/8_eco.odb
+hdpc_top-gds: $(TOP_BUILD)/8_eco.gds
+hdpc_top-spef: $(TOP_BUILD)/8_eco.spef
 
 # A stage is redone when the content of its inputs changes, not their times: each depends on a digest of its
 # inputs, rewritten only when the digest differs. The partition's views count as inputs of every stage.
@@ -57,7 +58,11 @@ TOP_ECO_INPUTS = $(TOP_BUILD)/6_final.spef flow/hdpc_top/eco.tcl flow/hdpc_top/s
 	constraints/hdpc_top.func.sdc $(TOP_VIEW_FILES)
 TOP_ECO_SPEF_INPUTS = $(TOP_BUILD)/7_eco.odb flow/hdpc_top/extract.tcl flow/hdpc_slice/via_resistance.tcl \
 	flow/hdpc_top/setup.tcl
-TOP_GDS_INPUTS = $(TOP_BUILD)/7_eco.def flow/hdpc_top/config.mk $(SLICE_BUILD)/7_eco.gds
+TOP_PATH_ECO_INPUTS = $(TOP_BUILD)/7_eco.spef flow/hdpc_top/eco_paths.tcl flow/hdpc_top/setup.tcl \
+	constraints/hdpc_top.func.sdc $(TOP_VIEW_FILES)
+TOP_PATH_ECO_SPEF_INPUTS = $(TOP_BUILD)/8_eco.odb flow/hdpc_top/extract.tcl flow/hdpc_slice/via_resistance.tcl \
+	flow/hdpc_top/setup.tcl
+TOP_GDS_INPUTS = $(TOP_BUILD)/8_eco.def flow/hdpc_top/config.mk $(SLICE_BUILD)/7_eco.gds
 
 define top_digest
 $(TOP_BUILD)/inputs/$(1).md5: top-inputs-changed $(2)
@@ -78,6 +83,8 @@ $(eval $(call top_digest,drt,$(TOP_DRT_INPUTS)))
 $(eval $(call top_digest,spef,$(TOP_SPEF_INPUTS)))
 $(eval $(call top_digest,eco,$(TOP_ECO_INPUTS)))
 $(eval $(call top_digest,eco_spef,$(TOP_ECO_SPEF_INPUTS)))
+$(eval $(call top_digest,path_eco,$(TOP_PATH_ECO_INPUTS)))
+$(eval $(call top_digest,path_eco_spef,$(TOP_PATH_ECO_SPEF_INPUTS)))
 $(eval $(call top_digest,gds,$(TOP_GDS_INPUTS)))
 
 top-inputs-changed:
@@ -156,7 +163,6 @@ $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/inputs/spef.md5
 
 # ECO on the routed database with its extracted parasitics: clock leaves, slew, setup and hold repair, then the
 # touched nets routed again. A detailed route that stops on DRT-1231 records its pin and the stage runs again.
-# Its database is the top's final one.
 $(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/inputs/eco.md5
 	@echo "hdpc_top: ECO"
 	@rm -f $(TOP_BUILD)/7_eco_reroute.txt
@@ -169,18 +175,38 @@ $(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/inputs/eco.md5
 
 $(TOP_BUILD)/7_eco.def $(TOP_BUILD)/7_eco.v: $(TOP_BUILD)/7_eco.odb
 
-# extracted parasitics of the final top, for flat timing
+# extracted parasitics after the first ECO, for the second
 $(TOP_BUILD)/7_eco.spef: $(TOP_BUILD)/inputs/eco_spef.md5
 	@echo "hdpc_top: extraction after the ECO"
 	TOP_EXTRACT_DB=7_eco $(TOP_OPENROAD) flow/hdpc_top/extract.tcl > $(TOP_BUILD)/7_extract.log 2>&1 \
 		|| (tail -n 30 $(TOP_BUILD)/7_extract.log; exit 1)
 
-# GDS by the flow's own KLayout merge, from the final DEF (the ECO's), with the partition's own GDS for its eight copies.
+# Second ECO on the first one's extracted wires, for the paths that still miss setup (eco_paths.tcl). Its database
+# is the top's final one.
+$(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/inputs/path_eco.md5
+	@echo "hdpc_top: second ECO"
+	@rm -f $(TOP_BUILD)/8_eco_reroute.txt
+	@for attempt in 1 2 3 4; do \
+		$(TOP_OPENROAD) flow/hdpc_top/eco_paths.tcl > $(TOP_BUILD)/8_eco.log 2>&1 && break; \
+		grep "^ECO_RETRY" $(TOP_BUILD)/8_eco.log || { tail -n 30 $(TOP_BUILD)/8_eco.log; exit 1; }; \
+		if [ $$attempt = 4 ]; then exit 1; fi; \
+	done
+	@grep "^nets rerouted\|Number of violations" $(TOP_BUILD)/8_eco.log | tail -n 2
+
+$(TOP_BUILD)/8_eco.def $(TOP_BUILD)/8_eco.v: $(TOP_BUILD)/8_eco.odb
+
+# extracted parasitics of the final top, for flat timing
+$(TOP_BUILD)/8_eco.spef: $(TOP_BUILD)/inputs/path_eco_spef.md5
+	@echo "hdpc_top: extraction after the second ECO"
+	TOP_EXTRACT_DB=8_eco $(TOP_OPENROAD) flow/hdpc_top/extract.tcl > $(TOP_BUILD)/8_extract.log 2>&1 \
+		|| (tail -n 30 $(TOP_BUILD)/8_extract.log; exit 1)
+
+# GDS by the flow's own KLayout merge, from the final DEF (the second ECO's), with the partition's own GDS for its eight copies.
 # The SRAMs inside the partition have no layout and stay empty.
-$(TOP_BUILD)/7_eco.gds: $(TOP_BUILD)/inputs/gds.md5
+$(TOP_BUILD)/8_eco.gds: $(TOP_BUILD)/inputs/gds.md5
 	@echo "hdpc_top: GDS"
 	@mkdir -p $(TOP_ORFS_RESULTS) $(TOP_BUILD)/orfs/logs/asap7/hdpc_top/base
-	cp $(TOP_BUILD)/7_eco.def $(TOP_ORFS_RESULTS)/6_final.def
+	cp $(TOP_BUILD)/8_eco.def $(TOP_ORFS_RESULTS)/6_final.def
 	$(TOP_ORFS) SLICE_ABSTRACT=$(abspath $(SLICE_VIEWS)) GDS_ALLOW_EMPTY="fake.*" ADDITIONAL_GDS=$(CURDIR)/$(SLICE_BUILD)/7_eco.gds do-gds \
 		> $(TOP_BUILD)/6_gds.log 2>&1 || (tail -n 30 $(TOP_BUILD)/6_gds.log; exit 1)
 	cp $(TOP_ORFS_RESULTS)/6_final.gds $@

@@ -1,0 +1,342 @@
+# Murun-HDPC top level, second ECO: the paths that still miss setup on the extracted wires of the first ECO
+#
+# The first ECO (eco.tcl) repairs with the new wires estimated, and the estimates of long nets on M2 and M3 run
+# short: on top_eco_3 the extracted wire from a 62-load enable buffer to its farthest load took 78 ps at SS where
+# the estimate gave about a third of that, and its slow edge doubled the next cell's delay. This stage reads the
+# first ECO's extracted parasitics and repairs only what still misses:
+#  - a net on a missing path whose wire from driver to load takes longer than a limit, with many loads, is split:
+#    its loads go into groups of at most a set size, by halves along the longer side, each behind a buffer of its
+#    own at the group's centre;
+#  - hold cells on a path within a wider setup margin are taken down a size while their endpoint keeps hold with
+#    some ps over the hold margin: this stage sees its new nets without wires (EST-0027, since the extracted
+#    parasitics stand for the rest), so its own setup figures for them run high;
+#  - setup repair by sizing, and hold repair with the margin, as in the first ECO.
+# Only new and resized cells move, and only the nets whose pins changed are routed again.
+
+source flow/hdpc_top/setup.tcl
+set eco_source $build/7_eco
+set eco_out $build/8_eco
+read_db $eco_source.odb
+foreach corner {slow fast} {
+  read_spef -corner $corner $eco_source.spef
+}
+source $platform/setRC.tcl
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}]
+set ::clock_tree_built 1
+read_sdc constraints/hdpc_top.func.sdc
+set_propagated_clock [all_clocks]
+
+# as in the first ECO: hold repair sees the shift paths too, and setup to the gated scan outputs is the shift mode's
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set block [ord::get_db_block]
+
+# Margins in ps. A path under the setup margin counts as missing. A wire from a driver to one of its loads that
+# takes longer than wire_limit at SS, on a net of more than group_size loads, gets split.
+set setup_margin 10
+set hold_margin 10
+set wire_limit 30
+set group_size 16
+# Hold cells come down a size on paths under hold_cell_setup_margin, while their endpoint keeps hold_cell_keep ps.
+set hold_cell_setup_margin 30
+set hold_cell_keep 15
+
+proc report_state {title} {
+  puts "\n$title"
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  puts "failing setup endpoints: [sta::endpoint_violation_count max]"
+  puts "failing hold endpoints: [sta::endpoint_violation_count min]"
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# the endpoints under the setup margin, each with the pins of its worst path, as names
+proc missing_paths {margin} {
+  set found {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+    set pins [lmap pin [[$path_end path] pins] { get_full_name $pin }]
+    lappend found [list [get_full_name [get_property $path_end endpoint]] [lreverse $pins]]
+  }
+  return $found
+}
+
+proc late_arrival {pin} {
+  expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}
+}
+
+report_state "before the second ECO, extracted parasitics of the first"
+set missing [missing_paths $setup_margin]
+puts "endpoints under $setup_margin ps of setup: [llength $missing]"
+foreach miss [lrange $missing 0 19] {
+  lassign $miss endpoint pins
+  puts [format "  %-60s %6.1f" $endpoint [get_property [get_pins $endpoint] slack_max]]
+}
+
+# record each cell's master and each net's pins, to find what the ECO touches
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    lappend pins [$inst getName]/[[$iterm getMTerm] getName]@$x,$y,[[$inst getMaster] getName]
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set before [$net getName] [net_pins $net]
+}
+
+# The nets on missing paths whose wire to the path's load is slower than the limit, with more loads than a group:
+# for each, the slowest such wire seen.
+proc resistive_nets {missing wire_limit group_size} {
+  set nets [dict create]
+  foreach miss $missing {
+    lassign $miss endpoint pins
+    for {set i 0} {$i < [llength $pins] - 1} {incr i} {
+      set driver [get_pins -quiet [lindex $pins $i]]
+      set load [get_pins -quiet [lindex $pins [expr {$i + 1}]]]
+      if {$driver eq "" || $load eq ""} continue
+      if {[get_property $driver direction] ne "output" || [get_property $load direction] ne "input"} continue
+      set wire [expr {[late_arrival $load] - [late_arrival $driver]}]
+      if {$wire <= $wire_limit} continue
+      set net [[sta::sta_to_db_pin $load] getNet]
+      if {[$net getSigType] eq "CLOCK"} continue
+      set loads [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] { $iterm isInputSignal }] 0]]
+      if {$loads <= $group_size} continue
+      if {![dict exists $nets $net] || [dict get $nets $net] < $wire} { dict set nets $net $wire }
+    }
+  }
+  return $nets
+}
+
+# the loads {iterm x y} in groups of at most size, by halves along the longer side of their box
+proc group_loads {loads size} {
+  if {[llength $loads] <= $size} { return [list $loads] }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >
+    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [group_loads [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [group_loads [lrange $sorted $half end] $size]]
+}
+
+proc split_resistive_nets {nets group_size} {
+  set count 0
+  dict for {net wire} $nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+    set groups [group_loads $loads $group_size]
+    puts [format "net %s: %d loads, slowest wire on a missing path %.1f ps, split into %d groups" \
+      [$net getName] [llength $loads] $wire [llength $groups]]
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+      }
+      set pins [lmap load $group { get_pins [[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName] }]
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name path_split_[incr count] -net_name path_split_net_$count
+    }
+  }
+  return $count
+}
+
+# Take the hold cells on each path under the setup margin down a size at a time, while the endpoint stays under
+# it, and keep each step only if the endpoint keeps hold_keep ps of hold. The paths are read into names first.
+proc shorten_hold_cells {setup_margin hold_keep} {
+  set steps {HB4xp67 HB3xp67 HB2xp67 HB1xp67}
+  set block [ord::get_db_block]
+  set shortened 0
+  set cells_seen 0
+  foreach miss [missing_paths $setup_margin] {
+    lassign $miss endpoint_name pins
+    set cells {}
+    foreach pin_name $pins {
+      set inst_name [file dirname $pin_name]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || [lsearch $cells $inst_name] >= 0} continue
+      if {[string match HB* [[$inst getMaster] getName]]} { lappend cells $inst_name }
+    }
+    incr cells_seen [llength $cells]
+    foreach name $cells {
+      while {[get_property [get_pins $endpoint_name] slack_max] < $setup_margin} {
+        set master [[[$block findInst $name] getMaster] getName]
+        if {![regexp {^(HB\dxp67)(_ASAP7_75t_\w+)$} $master -> size vt]} break
+        set index [lsearch $steps $size]
+        if {$index < 0 || $index == [llength $steps] - 1} break
+        replace_cell $name [lindex $steps [expr {$index + 1}]]$vt
+        if {[get_property [get_pins $endpoint_name] slack_min] < $hold_keep} {
+          replace_cell $name $master
+          break
+        }
+        incr shortened
+      }
+    }
+  }
+  puts "hold cells on paths under $setup_margin ps: $cells_seen; steps down a size kept: $shortened"
+  return $shortened
+}
+
+# Mend the hold misses that repair_timing leaves, as in the first ECO: a delay cell in front of the capturing pin,
+# where the pin's setup slack covers three times its delay.
+proc pad_hold_endpoints {hold_margin} {
+  set cells {HB1xp67_ASAP7_75t_R 14 HB2xp67_ASAP7_75t_R 22 HB3xp67_ASAP7_75t_R 30 HB4xp67_ASAP7_75t_R 38}
+  set padded 0
+  for {set round 0} {$round < 3} {incr round} {
+    set misses {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+        -slack_max $hold_margin] {
+      set endpoint [get_property $path_end endpoint]
+      if {[get_property $endpoint direction] ne "input"} continue
+      lappend misses [list [get_full_name $endpoint] [expr {$hold_margin - [get_property $path_end slack]}]]
+    }
+    if {[llength $misses] == 0} break
+    set changed 0
+    foreach miss $misses {
+      lassign $miss endpoint_name need
+      set endpoint [get_pins $endpoint_name]
+      foreach {cell delay} $cells {
+        set choice $cell
+        set choice_delay $delay
+        if {$delay >= $need} break
+      }
+      if {[get_property $endpoint slack_max] < 3 * $choice_delay} continue
+      lassign [[sta::sta_to_db_pin $endpoint] getAvgXY] found x y
+      insert_buffer -buffer_cell $choice -load_pins [list $endpoint] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name path_hold_[incr padded] -net_name path_hold_net_$padded
+      incr changed
+    }
+    puts "hold round $round: [llength $misses] endpoints under $hold_margin ps, $changed delay cells"
+    if {$changed == 0} break
+  }
+  return $padded
+}
+
+remove_fillers
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
+
+set nets [resistive_nets $missing $wire_limit $group_size]
+puts "nets split: [dict size $nets], buffers: [split_resistive_nets $nets $group_size]"
+report_state "after the splits, new wires estimated"
+
+# Setup repair sizes and swaps cells only, as in the first ECO, then the hold cells on what still misses.
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_buffering
+shorten_hold_cells $hold_cell_setup_margin $hold_cell_keep
+
+unset_dont_use [get_lib_cells HB*_ASAP7*]
+repair_timing -hold -hold_margin $hold_margin
+pad_hold_endpoints $hold_margin
+
+# legalise only new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# drop the wires of every net whose pins changed, then route them again
+set touched 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+}
+puts "nets rerouted by the ECO: $touched"
+report_state "after the repairs, extracted and estimated parasitics"
+set missing_after [missing_paths $setup_margin]
+puts "endpoints under $setup_margin ps of setup, new wires estimated: [llength $missing_after]"
+foreach miss [lrange $missing_after 0 19] {
+  lassign $miss endpoint pins
+  puts [format "  %-60s %6.1f" $endpoint [get_property [get_pins $endpoint] slack_max]]
+}
+
+# A trial stops here, to judge the repairs before the detailed route.
+if {[info exists ::env(TOP_ECO_TRIAL)]} {
+  puts "trial: stopped before routing"
+  exit 0
+}
+
+# a pin without an access point stops the router (DRT-1231): kept in a file for the next attempt, as in the first ECO
+set reroute_file ${eco_out}_reroute.txt
+if {[file exists $reroute_file]} {
+  set handle [open $reroute_file]
+  set reroute_pins [split [string trim [read $handle]] "\n"]
+  close $handle
+  foreach pin $reroute_pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "instance of pin $pin in $reroute_file not found"
+    }
+    set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "net [$net getName] of $pin routed again"
+  }
+}
+global_route -end_incremental -allow_congestion -congestion_report_file ${eco_out}_congestion.rpt
+
+set route_log ${eco_out}_route.log
+if {[catch {tee -file $route_log [list detailed_route -output_drc ${eco_out}_drc.rpt -droute_end_iter 24 \
+    -drc_report_iter_step 8 -verbose 1]} message]} {
+  set handle [open $route_log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+  close $handle
+  if {$message ne "DRT-1231" || [llength $pins] == 0} {
+    error "detailed route stopped: $message"
+  }
+  set handle [open $reroute_file a]
+  foreach {line pin} $pins {
+    puts $handle $pin
+  }
+  close $handle
+  puts "ECO_RETRY: detailed route stopped at [lindex $pins 1]"
+  exit 1
+}
+
+# fill and connect the supplies again
+filler_placement {FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
+write_db $eco_out.odb
+write_def $eco_out.def
+write_verilog $eco_out.v
