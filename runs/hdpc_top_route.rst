@@ -674,3 +674,89 @@ No endpoint misses, so the total negative slack is 0 at every corner. The worst 
 315.9 ps at ``wire13500/A`` against 320). Clock slew is 34.6 ps at TT, port skew 37.7 ps, skew 114.1 ps and mean
 insertion 754 ps at SS. The drop is 1.90% on VDD and 1.40% on VSS. Power is 406.9 mW at TT, 392.4 mW of it in the
 partitions and their SRAM estimates. DRC shows no judged marker; LVS traces the GDS's metal to the cells' pins.
+
+More hold on the stream inputs (top_eco_5)
+------------------------------------------
+
+To close the flat run's 0.7 ps, the second ECO now pads the paths from the stream input ports to 20 ps of hold
+in place of 10, with the same rule as its other hold padding: a delay cell in front of the capturing pin, only
+where the pin's setup slack covers three times the cell's delay. The stage was run again from top_eco_3 with that
+one change (top_eco_5): the same split and the same 33 hold cells a size down, then 17 delay cells on stream-input
+endpoints under 20 ps. Detailed routing of the 125 touched nets ended clean in 20 minutes. (The committed
+``eco_paths.tcl`` differs from the copy that ran only in comment lines.) On its own extracted
+wires, with both corners loaded, setup is +13.6 ps and hold +10.0 ps; the spine has 28,437 cells without taps and
+fill, 2,208 of them hold cells.
+
+``make flat-timing FLAT_JOBS=4`` on top_eco_5 (4.5 minutes) passes in every run:
+
+.. code-block:: text
+
+   mode   corner  check  scope      worst
+   func   ss      setup  design     10.2
+   func   ss      hold   design     21.2
+   func   ff      hold   design     9.2
+   shift  ss      setup  design     107.0
+   shift  ss      hold   design     27.6
+   shift  ff      hold   design     9.2
+   FLAT TIMING PASS
+
+Every partition pin group meets in all eight contexts of both modes: the least setup slack is +180.5 ps at SS (the
+``ul`` pins of ``u_slice_7``) and the least hold +9.2 ps at FF (the ``ul`` pins of ``u_slice_6``), which is also
+the design's worst hold in the flat run. Every loaded net is annotated. The per-group figures, the input to the
+partition's rebudget, are in ``build/flat_timing/flat_timing.tsv`` of the run; at FF:
+
+.. code-block:: text
+
+   scope      worst  coef   cand   cmd    mul    ld    ul
+   u_slice_0  16.0   74.6   92.9   182.0  209.2  34.7  16.0
+   u_slice_1  33.4   71.9   92.8   182.5  210.1  33.4  50.4
+   u_slice_2  18.7   24.9   18.7   144.6  145.4  53.2  22.6
+   u_slice_3  19.5   19.5   23.2   145.4  145.7  63.2  25.9
+   u_slice_4  15.9   21.0   15.9   125.3  129.3  45.5  30.2
+   u_slice_5  10.9   21.0   20.5   125.9  131.2  46.7  10.9
+   u_slice_6   9.2   78.8   81.8   243.7  246.4  77.3   9.2
+   u_slice_7  15.7   50.5   58.3   244.3  247.5  82.7  15.7
+
+Fifth whole sign-off (top_signoff_6)
+------------------------------------
+
+``signoff run signoff/hdpc_top.toml -j 8 --record`` on top_eco_5 took 73 minutes (a scan-shift build ran beside it)
+and ended in SIGNOFF PASS, every group passing as in top_signoff_5:
+
+.. code-block:: text
+
+   SIGNOFF PASS hdpc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Top timing in top_signoff_6, worst slack in ps
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - func
+     - +15.2
+     - +159.9
+     - +231.0
+     - +27.6
+     - +17.2
+     - +10.0
+   * - shift
+     - +107.0
+     - +345.8
+     - +472.2
+     - +27.6
+     - +17.2
+     - +10.0
+
+The total negative slack is 0 at every corner. The worst setup path now runs from ``s_axis_tvalid`` to
+``u_load_chain.beat_count[1]``, and the worst hold path is a scan shift path into
+``u_unload_chain.chain_data[1][99]/SI``; ``s_axis_tvalid`` into ``u_load_chain.row_count[5]`` no longer leads.
+Slew, clocks, drop and power read as in top_signoff_5 (worst slew 315.9 ps against 320; clock slew 34.7 ps, port
+skew 37.7 ps, skew 114.2 ps; 1.90% VDD and 1.40% VSS; 406.9 mW). DRC shows no judged marker and LVS passes. The
+spine's cells fill 81.1% of the top's core together with the eight partitions (sign-off's utilisation figure).
+This is the top's final database.

@@ -30,3 +30,5 @@ top_eco_3,hdpc_top,4a7c7f9,ECO detailed route,-26.2,,10.0,,0,205077,28414,no rep
 top_signoff_4,hdpc_top,4a7c7f9,sign-off,-28.0,-155.1,10.0,,0,205077,28414,whole run on top_eco_3: SIGNOFF OPEN on slack alone (11 stream endpoints); drc clocks electrical ir pass; clock slew 34.7 ps; IR 1.90%; recorded in runs/signoff.csv
 top_eco_4,hdpc_top,4a7c7f9,ECO detailed route,15.4,0.0,10.0,,0,205077,28420,second ECO (eco_paths.tcl) on top_eco_3's extracted wires: net11862 (62 loads) split into four groups; 33 hold cells a size down; 6 Vt swaps and 1 upsize; 2 hold buffers; 92 nets rerouted clean; extracted timing with both corners loaded
 top_signoff_5,hdpc_top,4a7c7f9,sign-off,15.4,0.0,9.2,,0,205077,28420,whole run on top_eco_4: SIGNOFF PASS (29 groups); setup +15.4 ps at SS and hold +9.2 ps at FF in both modes; clock slew 34.6 ps; IR 1.90/1.40%; 406.9 mW; recorded in runs/signoff.csv
+top_eco_5,hdpc_top,4a7c7f9,ECO detailed route,13.6,0.0,10.0,,0,205077,28437,second ECO run again from top_eco_3 with 20 ps of hold on the stream inputs: the same split and hold-cell steps plus 17 delay cells; 125 nets rerouted clean; extracted timing with both corners loaded; flat timing passes (setup +10.2 ps; hold +9.2 ps at FF)
+top_signoff_6,hdpc_top,4a7c7f9,sign-off,15.2,0.0,10.0,,0,205077,28437,whole run on top_eco_5: SIGNOFF PASS (29 groups); setup +15.2 ps at SS and hold +10.0 ps at FF in both modes; clock slew 34.7 ps; IR 1.90/1.40%; 406.9 mW; recorded in runs/signoff.csv

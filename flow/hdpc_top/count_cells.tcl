@@ -25,7 +25,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict incr counts buffers
   } elseif {[regexp {^INV} $name]} {
     dict incr counts inverters
-  } elseif {[regexp {^TAPCELL} $name]} {
+  } elseif {[regexp {^(TAPCELL|FILLER)} $name]} {
+    # taps and, on a routed database, fill are left out of the counts
     continue
   } elseif {[regexp {^TIE} $name]} {
     dict incr counts ties
@@ -38,7 +39,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 set cells [expr {[dict get $counts flops] + [dict get $counts buffers] + [dict get $counts inverters] + [dict get $counts ties] + [dict get $counts logic]}]
-puts [format "spine cells: %d, %.0f um2 without taps" $cells $area]
+puts [format "spine cells: %d, %.0f um2 without taps and fill" $cells $area]
 dict for {kind count} $counts {
   puts [format "  %-10s %6d" $kind $count]
 }

@@ -10,7 +10,8 @@
 #  - hold cells on a path within a wider setup margin are taken down a size while their endpoint keeps hold with
 #    some ps over the hold margin: this stage sees its new nets without wires (EST-0027, since the extracted
 #    parasitics stand for the rest), so its own setup figures for them run high;
-#  - setup repair by sizing, and hold repair with the margin, as in the first ECO.
+#  - setup repair by sizing, and hold repair with the margin, as in the first ECO, with a wider margin on the
+#    paths from the stream input ports.
 # Only new and resized cells move, and only the nets whose pins changed are routed again.
 
 source flow/hdpc_top/setup.tcl
@@ -35,6 +36,7 @@ set block [ord::get_db_block]
 # takes longer than wire_limit at SS, on a net of more than group_size loads, gets split.
 set setup_margin 10
 set hold_margin 10
+set stream_hold_margin 20
 set wire_limit 30
 set group_size 16
 # Hold cells come down a size on paths under hold_cell_setup_margin, while their endpoint keeps hold_cell_keep ps.
@@ -199,13 +201,14 @@ proc shorten_hold_cells {setup_margin hold_keep} {
 
 # Mend the hold misses that repair_timing leaves, as in the first ECO: a delay cell in front of the capturing pin,
 # where the pin's setup slack covers three times its delay.
-proc pad_hold_endpoints {hold_margin} {
+proc pad_hold_endpoints {hold_margin prefix {from {}}} {
   set cells {HB1xp67_ASAP7_75t_R 14 HB2xp67_ASAP7_75t_R 22 HB3xp67_ASAP7_75t_R 30 HB4xp67_ASAP7_75t_R 38}
   set padded 0
   for {set round 0} {$round < 3} {incr round} {
     set misses {}
+    set options [expr {[llength $from] ? [list -from $from] : {}}]
     foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
-        -slack_max $hold_margin] {
+        -slack_max $hold_margin {*}$options] {
       set endpoint [get_property $path_end endpoint]
       if {[get_property $endpoint direction] ne "input"} continue
       lappend misses [list [get_full_name $endpoint] [expr {$hold_margin - [get_property $path_end slack]}]]
@@ -224,7 +227,7 @@ proc pad_hold_endpoints {hold_margin} {
       lassign [[sta::sta_to_db_pin $endpoint] getAvgXY] found x y
       insert_buffer -buffer_cell $choice -load_pins [list $endpoint] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name path_hold_[incr padded] -net_name path_hold_net_$padded
+        -buffer_name ${prefix}_[incr padded] -net_name ${prefix}_net_$padded
       incr changed
     }
     puts "hold round $round: [llength $misses] endpoints under $hold_margin ps, $changed delay cells"
@@ -247,7 +250,12 @@ shorten_hold_cells $hold_cell_setup_margin $hold_cell_keep
 
 unset_dont_use [get_lib_cells HB*_ASAP7*]
 repair_timing -hold -hold_margin $hold_margin
-pad_hold_endpoints $hold_margin
+pad_hold_endpoints $hold_margin path_hold
+
+# The stream inputs keep more hold than the margin. On top_eco_4, flat timing across both levels read 9.9 ps less
+# hold on s_axis_tvalid into u_load_chain.row_count than the top alone (-0.7 against +9.2 ps at FF); the flat run
+# draws the reference register of the stream budgets from every register of the flat design.
+puts "stream inputs: [pad_hold_endpoints $stream_hold_margin stream_hold [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}]] delay cells"
 
 # legalise only new and resized cells
 set locked {}

@@ -15,14 +15,14 @@ coefficient SRAMs at mid-height, the spine-facing pins on the west edge.*
 
 ![hdpc_top after routing](doc/images/hdpc_top_routed.png)
 
-*`hdpc_top` after its ECO, detailed routing and fill (run top_eco_3): four mirrored pairs of partitions on the
-spine, the south strip with the stream ports at the bottom.*
+*`hdpc_top` after its second ECO, detailed routing and fill (run top_eco_5): four mirrored pairs of partitions on
+the spine, the south strip with the stream ports at the bottom.*
 
-**Status: not signed off.** `hdpc_slice` is signed off: its whole `signoff` run gives SIGNOFF PASS
-(slice_signoff_5), on the routed database after its ECO. `hdpc_top` is routed to GDS after its own ECO, and its
-whole `signoff` run gives SIGNOFF OPEN with setup slack the only open group: 11 stream endpoints miss by up to
-28.0 ps at SS (top_signoff_4, see below).
-Figures come from the flow of commit 8c5c98d and the RTL of commit 4a7c7f9, each from the run that its row names.
+**Status: both levels signed off.** The whole `signoff` run gives SIGNOFF PASS at both levels: `hdpc_slice` on
+the routed database after its ECO (slice_signoff_5) and `hdpc_top` after its two ECO stages (top_signoff_6). Flat
+timing across both levels passes. The single rebudget of the partition's port budgets is not done (see below). The
+RTL is frozen at commit 4a7c7f9 (runs/rtl_freeze.rst).
+Figures come from the flow at this README's commit and the RTL of commit 4a7c7f9, each from the run that its row names.
 Figures at the top rest on the partition's views and are estimates, and every figure that touches the SRAMs rests
 on their typical-only models.
 
@@ -36,23 +36,23 @@ on their typical-only models.
 | worst-case solve (every candidate last) | stated in the specification | 18,076 | bench test=cases, reverse_triangular_128 |
 | solve at `MUL_OCTETS` = 40 | about 34,000 | 33,070 (op_cycles 2) | make sim40 |
 | cells per partition | about 24,000 (limit 48,000) | 27,433 at synthesis, 34,943 routed | slice_signoff_5 |
-| cells in the spine | about 12,000 (limit 24,000) | 22,186 at synthesis; 28,414 routed without taps and fill, 2,189 of them hold buffers | top_eco_3 |
+| cells in the spine | about 12,000 (limit 24,000) | 22,186 at synthesis; 28,437 routed without taps and fill, 2,208 of them hold cells | top_eco_5 |
 | partition utilisation | 54% | 54.4% at the floorplan, 58.5% routed (cells, taps and macros over the core) | slice_signoff_5 |
 | partition outline | 1:2, width n x 1.728 um, height n x 8.64 um | 100.224 x 198.72 um (1:1.98) | slice_signoff_5 |
-| top outline | about 230 x 840 um | 235.008 x 872.64 um | top_signoff_4 |
+| top outline | about 230 x 840 um | 235.008 x 872.64 um | top_signoff_6 |
 | setup and hold, partition | clean at SS, TT and FF | setup +22.5 ps at SS, hold +9.8 ps at FF | slice_signoff_5 |
 | slew, partition | within the Liberty limit | no pin over 320 ps | slice_signoff_5 |
-| setup and hold, top | clean at SS, TT and FF | setup -28.0 ps at SS (11 stream endpoints), hold +10.0 ps | top_signoff_4 |
-| slew, top | within the Liberty limit | no pin over the limit | top_signoff_4 |
-| clock slew and port skew, top | 60 ps and 50 ps | clock slew 34.7 ps; port skew 37.6 ps | top_signoff_4 |
-| flat timing across both levels | every partition pin group met in all eight contexts | every group meets at SS and FF (least hold +8.9 ps at FF); top-level stream paths miss (setup -32.3 ps, hold -1.1 ps) | make flat-timing on top_eco_3 |
+| setup and hold, top | clean at SS, TT and FF | setup +15.2 ps at SS, hold +10.0 ps at FF, in both modes; no endpoint misses | top_signoff_6 |
+| slew, top | within the Liberty limit | no pin over the limit (worst 315.9 ps against 320) | top_signoff_6 |
+| clock slew and port skew, top | 60 ps and 50 ps | clock slew 34.7 ps; port skew 37.7 ps | top_signoff_6 |
+| flat timing across both levels | every partition pin group met in all eight contexts | every group meets at SS and FF (least setup +180.5 ps, least hold +9.2 ps at FF); the whole design meets (setup +10.2 ps, hold +9.2 ps) | make flat-timing on top_eco_5 |
 | partition budgets at the top | legs within the partition budget table | 19 groups within; ld_valid 421.5 ps and ul_data 406.8 ps over 400 (placement estimate) | top_trial_6 |
-| SLVT share | at most 32% of cells | 0.2% in the partition, 4.3% in the spine | slice_signoff_5, top_route_5 |
+| SLVT share | at most 32% of cells | 0.2% in the partition, 5.6% of the spine's cells without taps and fill | slice_signoff_5, top_eco_5 |
 | scan chains | every flop on a chain, each shifts | partition 8 chains of 377 or 378 flops; top 10 chains (3,016 to 5,000 flops) all pass on the top_route_5 netlist | make scan-shift |
-| static IR drop | 0.5% partition, 2.0% top per rail | 0.37% in the partition; VDD 1.90% and VSS 1.40% at the top | slice_signoff_5, top_signoff_4 |
-| DRC and LVS | clean | 0 judged markers at both levels; LVS passes at both (metal traced to pins, the kit has no deck) | slice_signoff_5, top_signoff_4 |
-| power at TT | stated in the specification | 49.0 mW per partition, 406.9 mW for the engine (SRAMs estimated) | slice_signoff_5, top_signoff_4 |
-| line and branch coverage | 90% | 98.5% and 96.6% at the partition, 99.0% and 98.5% at the top | slice_signoff_5, top_signoff_4 |
+| static IR drop | 0.5% partition, 2.0% top per rail | 0.37% in the partition; VDD 1.90% and VSS 1.40% at the top | slice_signoff_5, top_signoff_6 |
+| DRC and LVS | clean | 0 judged markers at both levels; LVS passes at both (metal traced to pins, the kit has no deck) | slice_signoff_5, top_signoff_6 |
+| power at TT | stated in the specification | 49.0 mW per partition, 406.9 mW for the engine (SRAMs estimated) | slice_signoff_5, top_signoff_6 |
+| line and branch coverage | 90% | 98.5% and 96.6% at the partition, 99.0% and 98.5% at the top | slice_signoff_5, top_signoff_6 |
 
 ## What is closed and what is open
 
@@ -66,23 +66,22 @@ Closed at this commit:
   (`make reset-four-state`).
 - The partition, signed off: routed, with an ECO stage that repairs slew and hold on the extracted wires, GDS,
   SPEF and hand-off views at SS, TT and FF (runs/hdpc_slice_route.rst, runs/hdpc_slice_eco.rst).
-- The top routed to GDS through an ECO stage on its extracted wires (clock leaf splits, slew repair, Vt swaps and
-  hold repair), with every sign-off group but setup slack passing (runs/hdpc_top_route.rst).
+- The top, signed off: routed to GDS through two ECO stages on extracted wires, the first for clock leaves, slew,
+  Vt swaps and hold, the second for the paths that still missed setup and for more hold on the stream inputs
+  (runs/hdpc_top_route.rst).
+- RTL freeze at commit 4a7c7f9 (runs/rtl_freeze.rst). A later RTL change needs a reason from a report, a review
+  or a failing test, stated in its commit.
 - The scan shift simulation through every chain at both levels, and flat timing across both levels in OpenSTA,
   each seen to fail on a bad input.
 
 Open:
 
-- Setup at the top: 11 stream endpoints miss by up to 28.0 ps at SS. The stream inputs' hold cells must give 70 to
-  95 ps at FF, which costs three to four times that at SS, because their budgets count from the early and late
-  arrival at the reference register with no reconvergence credit.
-- Flat timing fails on the same top-level stream paths only (setup -32.3 ps, hold -1.1 ps); every partition pin
-  group meets. The single rebudget of the partition from it is not done.
-- The scan shift simulation has not been run again on the top's ECO netlist; its last pass was on top_route_5.
-- RTL freeze is not declared, because the top is still open on timing. The RTL has not changed since 4a7c7f9.
-- CI (`.ci/run` in a clean clone with an empty HOME, coverage now included) passed in 1,561 s at commit 8c5c98d,
-  over the 20-minute aim, with a top ECO running beside it. The partition's flow to its trial views and the top's
-  mutant run are most of it.
+- The single rebudget of the partition's port budgets from flat timing is not done; two legs read over their
+  400 ps budgets at the top's placement (ld_valid 421.5 ps, ul_data 406.8 ps). Flat timing's per-group slack on
+  top_eco_5, its input, is in runs/hdpc_top_route.rst.
+- CI (`.ci/run` in a clean clone with an empty HOME) passed in 1,553 s at commit 6a6d002, over the 20-minute aim,
+  with a top sign-off and a scan-shift build running beside it. The partition's flow to its trial views and the
+  top's mutant run are most of it.
 
 signoff/pending lists each open sign-off item.
 
@@ -100,8 +99,8 @@ It runs the model's self-test, the bench at both sizes, the four-state reset sim
 through global placement with its checks, `signoff run --only lock,design,bench,mutants,coverage` at both levels,
 `signoff run --early` at both levels (the top's on the partition's trial views), and the floorplan, scan and
 budget check. `make hdpc_slice-handoff` takes the partition through its ECO to GDS, SPEF and hand-off views
-(about 2 hours on 8 threads from a clean checkout), and `make hdpc_top-gds hdpc_top-spef` takes the top through its ECO to GDS
-and SPEF (about 1 hour more). `make signoff` does both, runs the whole sign-off at each level (about 15 and 65
+(about 2 hours on 8 threads from a clean checkout), and `make hdpc_top-gds hdpc_top-spef` takes the top through its two ECO
+stages to GDS and SPEF (about 2 hours more). `make signoff` does both, runs the whole sign-off at each level (about 15 and 65
 minutes) and then `make scan-shift` (about 30 minutes, most of it building the top in Verilator) and
 `make flat-timing` (about 7 minutes at `FLAT_JOBS=2`, 8 GB a process).
 
