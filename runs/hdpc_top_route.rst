@@ -760,3 +760,12 @@ Slew, clocks, drop and power read as in top_signoff_5 (worst slew 315.9 ps again
 skew 37.7 ps, skew 114.2 ps; 1.90% VDD and 1.40% VSS; 406.9 mW). DRC shows no judged marker and LVS passes. The
 spine's cells fill 81.1% of the top's core together with the eight partitions (sign-off's utilisation figure).
 This is the top's final database.
+
+Scan shift on the final top netlist
+-----------------------------------
+
+``make scan-shift-top`` on top_eco_5's ``8_eco.v``, with the partition's ``7_eco.v`` in its eight copies, passes:
+all ten chains shift the pattern through (chains 0 to 7 of 3,016 to 3,024 flops through all eight partitions,
+the spine's core chain of 5,000 and the ``clk_reg`` chain of 76), in 975 s with Verilator. The same run on
+top_eco_3's netlist had passed too (1,793 s). Two earlier builds beside a detailed route and a sign-off were
+stopped for memory before they finished.

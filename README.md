@@ -48,7 +48,7 @@ on their typical-only models.
 | flat timing across both levels | every partition pin group met in all eight contexts | every group meets at SS and FF (least setup +180.5 ps, least hold +9.2 ps at FF); the whole design meets (setup +10.2 ps, hold +9.2 ps) | make flat-timing on top_eco_5 |
 | partition budgets at the top | legs within the partition budget table | 19 groups within; ld_valid 421.5 ps and ul_data 406.8 ps over 400 (placement estimate) | top_trial_6 |
 | SLVT share | at most 32% of cells | 0.2% in the partition, 5.6% of the spine's cells without taps and fill | slice_signoff_5, top_eco_5 |
-| scan chains | every flop on a chain, each shifts | partition 8 chains of 377 or 378 flops; top 10 chains (3,016 to 5,000 flops) all pass on the top_route_5 netlist | make scan-shift |
+| scan chains | every flop on a chain, each shifts | partition 8 chains of 377 or 378 flops; top 10 chains (76 to 5,000 flops) all pass on the final netlists | make scan-shift on slice 7_eco and top_eco_5 |
 | static IR drop | 0.5% partition, 2.0% top per rail | 0.37% in the partition; VDD 1.90% and VSS 1.40% at the top | slice_signoff_5, top_signoff_6 |
 | DRC and LVS | clean | 0 judged markers at both levels; LVS passes at both (metal traced to pins, the kit has no deck) | slice_signoff_5, top_signoff_6 |
 | power at TT | stated in the specification | 49.0 mW per partition, 406.9 mW for the engine (SRAMs estimated) | slice_signoff_5, top_signoff_6 |
