@@ -14,7 +14,7 @@ FLAT_JOBS ?= 4
 .PHONY: flat-timing $(addprefix flat-run-,$(FLAT_RUNS))
 
 # both modes at both corners, one corner and one mode to an sta process
-flat-timing: $(FLAT_TOP_SPEF)
+flat-timing: $(FLAT_TOP_SPEF) $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF)
 	@mkdir -p $(FLAT_BUILD)
 	@rm -f $(foreach run,$(FLAT_RUNS),$(FLAT_BUILD)/$(run).status $(FLAT_BUILD)/$(run).tsv $(FLAT_BUILD)/$(run).annotation.tsv)
 	@echo "flat timing: $(FLAT_TOP_NETLIST) with $(FLAT_SLICE_NETLIST) in u_slice_0 to u_slice_7, $(FLAT_JOBS) runs at a time"

@@ -15,13 +15,14 @@ SCAN_TOP_SIMULATOR ?= verilator
 
 .PHONY: scan-shift scan-shift-slice scan-shift-top scan-trace-top scan-shift-moved-si
 
+# The netlists are prerequisites, so that a parallel make signoff shifts only what the flow has built.
 scan-shift: scan-shift-slice scan-shift-top
 
-scan-shift-slice:
+scan-shift-slice: $(SCAN_SLICE_NETLIST)
 	$(PYTHON) scripts/scan_shift.py slice --netlist $(SCAN_SLICE_NETLIST) --log $(SCAN_SLICE_LOG) \
 		--simulator $(SCAN_SLICE_SIMULATOR) --limit $(SCAN_LIMIT) --out $(SCAN_DIR)/slice
 
-scan-shift-top:
+scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)
 	$(PYTHON) scripts/scan_shift.py top --netlist $(SCAN_TOP_NETLIST) --slice-netlist $(SCAN_SLICE_NETLIST) \
 		--log $(SCAN_TOP_LOG) --slice-log $(SCAN_SLICE_LOG) --simulator $(SCAN_TOP_SIMULATOR) --limit $(SCAN_LIMIT) \
 		--out $(SCAN_DIR)/top
