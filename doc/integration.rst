@@ -2,7 +2,7 @@
 Murun-HDPC integration
 ======================
 
-.. figure-source: build/signoff/hdpc_top/report.json (outline, top_signoff_6)
+.. figure-source: build/signoff/hdpc_top/report.json (outline, top_signoff_8)
 
 Murun-HDPC reaches the chip as one routed block, ``hdpc_top``, of 235.008 by 872.64 um in ASAP7 at 1.0 GHz. Eight
 copies of the hardened partition ``hdpc_slice`` stand in four mirrored pairs along a vertical spine. The spine holds
@@ -13,7 +13,8 @@ register protocol are given in the Murun-HDPC specification and the Murun-HDPC i
 need to place the block on the chip.
 
 The partition is signed off on the RTL of commit 4a7c7f9 in run slice_signoff_6, after the rebudget of its port
-budgets, and the top on that partition in run top_signoff_7 (RTL of 5a6812a, scan ports widened). Every figure that involves the SRAMs rests on their typical-only views and on estimated SRAM power.
+budgets, and the top on that partition in run top_signoff_8 on its final database top_eco_8 (RTL of 5a6812a, scan
+ports widened). Every figure that involves the SRAMs rests on their typical-only views and on estimated SRAM power.
 
 Views
 =====
@@ -71,7 +72,7 @@ Every port of ``hdpc_top`` is a signal pin on M5. The budgets are the input and 
 each counts from the mean clock arrival at the block's own registers (see Clocks), not from the clock port.
 
 .. figure-source: rtl/hdpc_top.sv (width)
-.. figure-source: build/signoff/hdpc_top/layout/final.def (edge, x and layer, top_signoff_6)
+.. figure-source: build/signoff/hdpc_top/layout/final.def (edge, x and layer, top_signoff_8)
 .. figure-source: constraints/hdpc_top.func.sdc (func budget)
 .. figure-source: constraints/hdpc_top.shift.sdc (shift budget)
 
@@ -79,7 +80,7 @@ each counts from the mean clock arrival at the block's own registers (see Clocks
 port                                                    dir  width         edge  x (um)          func budget  shift budget
 ======================================================  ===  ============  ====  ==============  ===========  ============
 ``clk``                                                 in   1             S     117.5           1.0 ns       10 ns
-``rst_n``                                               in   1             S     119.6           see Resets   see Resets
+``rst_n``                                               in   1             S     118.2           see Resets   see Resets
 ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``   in   256, 1, 1     S     80.7 to 105.5   450 ps       450 ps
 ``s_axis_tready``                                       out  1             S     80.9            450 ps       450 ps
 ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``   out  256, 1, 1     S     129.6 to 154.3  450 ps       450 ps
@@ -89,8 +90,8 @@ port                                                    dir  width         edge 
 ``scan_out``                                            out  11            S     127.5 to 128.4  200 ps       2.0 ns
 ``clk_reg``                                             in   1             N     119.0           4.0 ns       10 ns
 ``rst_reg_n``                                           in   1             N     104.4           see Resets   see Resets
-``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``    in   1, 1, 12, 32  N     110.0 to 157.5  2.0 ns       2.0 ns
-``reg_ack``, ``reg_rdata``                              out  1, 32         N     108.2 to 126.0  2.0 ns       2.0 ns
+``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``    in   1, 1, 12, 32  N     109.9 to 157.5  2.0 ns       2.0 ns
+``reg_ack``, ``reg_rdata``                              out  1, 32         N     108.2 to 126.1  2.0 ns       2.0 ns
 ======================================================  ===  ============  ====  ==============  ===========  ============
 
 The clock rows give the period. The stream budgets count against ``clk``, the register port's against ``clk_reg``,
@@ -163,17 +164,17 @@ the clock tree path runs from the Liberty's minimum to its maximum. The views ar
 ``clk``. The partition's own sign-off, with a ``BUFx4f_ASAP7_75t_R`` on ``clk``, gives the arrival in the fifth
 column, a clock skew of 53.0 ps, a port skew of 19.8 ps at SS and a clock slew of 38.4 ps at TT.
 
-.. figure-source: build/signoff/hdpc_top/report.json (top_signoff_6)
+.. figure-source: build/signoff/hdpc_top/report.json (top_signoff_8)
 
 ======  ============================  =================  ================================
 corner  ``clk`` mean insertion (ps)   ``clk`` port skew  ``clk_reg`` mean insertion (ps)
 ======  ============================  =================  ================================
-SS      754.3                         37.7 ps            55.4
-TT      594.0                         30.1 ps            40.7
-FF      505.3                         26.1 ps            32.8
+SS      717.8                         38.1 ps            55.6
+TT      563.8                         34.8 ps            40.9
+FF      478.9                         33.4 ps            32.9
 ======  ============================  =================  ================================
 
-At the top, the clock skew is 114.2 ps over the 5,084 clock pins and the clock slew 34.7 ps at TT, against a limit
+At the top, the clock skew is 92.7 ps over the 5,084 clock pins and the clock slew 35.1 ps at TT, against a limit
 of 60 ps. The port skew limits are 50 ps for ``clk`` and 200 ps for ``clk_reg``. Because the port budgets
 count from the mean insertion, you must clock the far end of each stream and register path to that arrival or
 budget the difference yourself.
@@ -193,7 +194,7 @@ synchroniser of your own, and the two resets may rise in either order.
 =============  ===========  =================  ==========================================================  =================
 pin            clock        synchroniser       distribution                                                minimum low time
 =============  ===========  =================  ==========================================================  =================
-``rst_n``      ``clk``      ``u_core_reset``   one register for the spine and one per pair, 400 ps budget  8 ``clk`` cycles
+``rst_n``      ``clk``      ``u_core_reset``   one register for the spine and one per pair, 350 ps budget  8 ``clk`` cycles
 ``rst_reg_n``  ``clk_reg``  ``u_reg_reset``    register port directly                                      4 ``clk_reg`` cycles
 =============  ===========  =================  ==========================================================  =================
 
@@ -231,7 +232,7 @@ The static drop is limited to 2.5% per rail and split between the levels, becaus
 2.0% and each partition 0.5%.
 
 .. figure-source: signoff/hdpc_top.limits.toml, signoff/hdpc_slice.limits.toml (limit)
-.. figure-source: build/signoff/hdpc_top/report.json (top_signoff_6), build/signoff/hdpc_slice/report.json (slice_signoff_5)
+.. figure-source: build/signoff/hdpc_top/report.json (top_signoff_8), build/signoff/hdpc_slice/report.json (slice_signoff_6)
 
 =========  ====  =====  ===============  ========================
 level      rail  limit  measured         worst point
@@ -239,12 +240,12 @@ level      rail  limit  measured         worst point
 partition  VDD   0.5%   0.37%, 2.62 mV   coefficient SRAM ``g_coef[1]``
 partition  VSS   0.5%   0.37%, 2.57 mV   coefficient SRAM ``g_coef[1]``
 top        VDD   2.0%   1.90%, 13.3 mV   in ``u_slice_2``
-top        VSS   2.0%   1.40%, 9.82 mV   in ``u_slice_6``
+top        VSS   2.0%   1.41%, 9.86 mV   in ``u_slice_6``
 =========  ====  =====  ===============  ========================
 
-.. figure-source: build/signoff/hdpc_top/report.json, build/signoff/hdpc_slice/report.json (power)
+.. figure-source: build/signoff/hdpc_top/report.json (top_signoff_8), build/signoff/hdpc_slice/report.json (slice_signoff_6, power)
 
-The engine draws 406.9 mW at TT on the workload run, 392.4 mW of it in the eight partitions (49.0 mW each). The
+The engine draws 408.2 mW at TT on the workload run, 393.7 mW of it in the eight partitions (49.2 mW each). The
 activity comes from a simulation without cell delays, so glitch power is left out, and the SRAM share is estimated.
 
 Scan
@@ -279,12 +280,12 @@ Each chain uses ``scan_in`` and ``scan_out`` of its own bit. No chain mixes the 
 every synchroniser stands right before its second stage on its chain, so no chain ends on a first stage.
 
 .. figure-source: constraints/hdpc_top.shift.sdc (shift clock and scan budget)
-.. figure-source: build/signoff/hdpc_top/report.json (shift slack, top_signoff_6)
+.. figure-source: build/signoff/hdpc_top/report.json (shift slack, top_signoff_8)
 
 To shift, you hold ``scan_en`` at 1, which selects SI on every scan flop and enables every clock gate through its test
 enable, so gated registers shift too. You drive ``clk`` and ``clk_reg`` with the 100 MHz shift clock and shift for
 the longest chain, 3,024 cycles for chains 2, 5 and 7. The shift constraints allow 2.0 ns outside the block at ``scan_in`` and
-``scan_out``. In top_signoff_6 the shift mode meets setup by 107.0 ps at SS and hold by 10.0 ps at FF. For functional
+``scan_out``. In top_signoff_8 the shift mode meets setup by 234.0 ps at SS and hold by 10.0 ps at FF. For functional
 operation ``scan_en`` must be 0.
 
 Note that ``scan_out[7:0]`` are held low while ``scan_en`` is 0, but ``scan_out[8]``, ``scan_out[9]`` and ``scan_out[10]``
@@ -333,14 +334,14 @@ drop again with their views.
 What the layout leaves to the chip
 ==================================
 
-.. figure-source: build/signoff/hdpc_top/report.json, build/signoff/hdpc_slice/report.json (DRC windows and markers)
+.. figure-source: build/signoff/hdpc_top/report.json (top_signoff_8), build/signoff/hdpc_slice/report.json (slice_signoff_6, DRC windows and markers)
 
 * SRAM layouts. The 48 macros are empty cells in both GDS files, and DRC and LVS took them as their LEF pins.
 * Metal fill. The flow fills empty sites with ``FILLERxp5`` cells but inserts no metal fill.
 * An abstract and timing view of ``hdpc_top``, which the flow does not write.
 * Bumps, pads and any grid above M9, matching the bump map above or with the drop analysed again.
-* Full DRC. The deck ran on 423 of the top's 2,112 windows and 44 of the partition's 220, and 375,489 markers at the
-  top (23,710 in the partition) lie in 16 rules (12) that stock blocks break too and were not judged.
+* Full DRC. The deck ran on 423 of the top's 2,112 windows and 44 of the partition's 220, and 368,268 markers at the
+  top (24,075 in the partition) lie in 17 rules (12) that stock blocks break too and were not judged.
 * LVS with devices. The kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins without device
   extraction, and at the top the partitions were traced to their pins only.
 * Antenna checks, since the kit has no antenna rules.
@@ -349,29 +350,32 @@ What the layout leaves to the chip
 Open items and known weaknesses
 ===============================
 
-One row stands in the pending list (``budget_legs``). Two legs outside the partition exceed its budgets at the top's
-placement, and the single rebudget of the partition's port budgets from flat timing is not done.
+One row stands in the pending list (``budget_legs``). After the partition and the top were closed again on the
+rebudgeted table, the ``cmd`` inputs of the north pair take longer outside than their new budget. Every other group
+of every copy stays within its maximum.
 
-.. figure-source: signoff/pending, runs/hdpc_top_trial.rst (top_trial_6), constraints/hdpc_slice.func.sdc (budget)
+.. figure-source: signoff/pending, build/flat_timing/func_ss.legs.tsv (leg outside, on top_eco_8 and slice_signoff_6), build/flat_timing/flat_timing.tsv (flat slack)
 
-============  =========  ================  ===========  ============================
-row           group      leg outside (ps)  budget (ps)  pin
-============  =========  ================  ===========  ============================
-budget_legs   ld_valid   421.5             400          ``u_slice_6/ld_valid``
-budget_legs   ul_data    406.8             400          ``u_slice_7/ul_data[127]``
-============  =========  ================  ===========  ============================
+============  =====  ================  ===========  ==========  ===============
+row           group  leg outside (ps)  budget (ps)  copy        flat slack (ps)
+============  =====  ================  ===========  ==========  ===============
+budget_legs   cmd    564.4             550          u_slice_6   +130.4
+budget_legs   cmd    563.9             550          u_slice_7   +131.1
+============  =====  ================  ===========  ==========  ===============
 
-.. figure-source: runs/hdpc_top_route.rst (flat timing on top_eco_5)
-
-These legs are placement estimates. Flat timing across both levels on the final layout meets in every partition pin
-group of all eight contexts, with the least setup slack +180.5 ps at SS and the least hold slack +9.2 ps at FF, both
-on the ``ul`` pins. The rebudget will move the partition's budget table and close the partition again, so the
-partition views and every figure above marked as coming from them can change.
+The miss costs nothing on this die: flat timing across both levels on the final layout passes at SS and FF in both
+modes, with setup +23.6 ps at SS, hold +8.0 ps at FF, and the least partition pin group +10.1 ps (hold at FF on the
+``ul`` pins of ``u_slice_5``). It matters if you build your own top around the partition with its constraint set:
+the ``cmd`` budget of 550 ps then promises more than this top gives the north pair.
 
 Other weaknesses that you should know:
 
 * Timing, power and drop rest on the SRAMs' typical-only views and estimated power (see SRAMs).
-* Figures at the top rest on the partition's views and are estimates.
+* Figures at the top rest on the partition's views. Flat timing with both netlists and their parasitics stands
+  beside them, but it is the project's own check, not the sign-off's.
+* In the shift mode, OpenSTA passes no clock through a clock gate whose test enable is held at 1, so the flat shift
+  runs time only the registers outside gated branches, 2,688 of each partition's 3,019. The sign-off times the gated
+  ones as well.
 * The stream inputs carry hold cells, because a minimum input delay of 0 counts from the early clock arrival at the
   reference register. Hold at FF is met by 10.0 ps on the whole block, and a far end that launches stream data earlier
   than the budget assumes uses that margin first.
