@@ -260,6 +260,84 @@ for {set slice 0} {$slice < 8} {incr slice} {
   puts [format "clock driver %s of u_slice_%d/clk moved %.1f um to the pin" [$driver getName] $slice $distance]
 }
 
+# Delay the clock of a stream port register that sits too far ahead of the others. The sign-off limits the spread
+# of the clock arrival over the registers that meet the stream ports to 50 ps either side of their mean at SS. The
+# clean rebuild of the release (release_top_1) clocked u_load_chain.g_stage[0].previous_tag[12] 51.1 ps ahead of
+# the mean, with one more register over, after a tree that on the earlier build left them inside. The port
+# registers here are those at the far end of a timing path from or to a stream port. Each one more than
+# port_skew_limit - port_skew_margin ahead of the mean gets a buffer in front of its clock pin; the rounds repeat
+# while any is left and add a buffer each. A register too late is only reported: nothing here can make it earlier.
+set port_skew_limit 50
+set port_skew_margin 10
+set port_skew_buffer BUFx2_ASAP7_75t_L
+
+# The registers at the far end of a timing path from or to a stream port, through any logic: forward from the
+# inputs and backward from the outputs over the netlist, stopping at registers, clock gates and the partitions.
+proc port_registers {block inputs outputs} {
+  set found [dict create]
+  foreach {ports forward} [list $inputs 1 $outputs 0] {
+    set queue [lmap port $ports { [$block findBTerm [get_full_name $port]] getNet }]
+    set seen [dict create]
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      dict set seen [$net getName] 1
+      if {$forward} {
+        set reached {}
+        foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { lappend reached [$iterm getInst] } }
+      } else {
+        set driver [$net getFirstOutput]
+        set reached [expr {$driver eq "NULL" ? {} : [list [$driver getInst]]}]
+      }
+      foreach inst $reached {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+        if {[$inst findITerm CLK] ne "NULL"} {
+          dict set found [$inst getName] 1
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getSigType] in {POWER GROUND}} continue
+          if {$forward ? [$iterm isOutputSignal] : [$iterm isInputSignal]} { lappend queue [$iterm getNet] }
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+set port_regs [port_registers $block [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}] \
+  [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast s_axis_tready}]]
+set port_skew_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+  set arrivals [dict create]
+  foreach name $port_regs { dict set arrivals $name [get_property [get_pins $name/CLK] arrival_max_rise] }
+  set values [dict values $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set early [dict filter $arrivals script {name arrival} {
+    expr {$mean - $arrival > $port_skew_limit - $port_skew_margin}
+  }]
+  set late [dict filter $arrivals script {name arrival} { expr {$arrival - $mean > $port_skew_limit - $port_skew_margin} }]
+  puts [format "port skew round %d: %d stream port registers, mean %.1f ps, %.1f to %.1f ps, %d early, %d late" \
+    $round [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+    [dict size $early] [dict size $late]]
+  dict for {name arrival} $late {
+    puts [format "  late, left as it is: %s at %.1f ps" $name $arrival]
+  }
+  if {[dict size $early] == 0} break
+  dict for {name arrival} $early {
+    set pin [[$block findInst $name] findITerm CLK]
+    lassign [$pin getAvgXY] found x y
+    insert_buffer -buffer_cell $port_skew_buffer -load_pins [list [get_pins $name/CLK]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name port_skew_[incr port_skew_buffers] -net_name port_skew_net_$port_skew_buffers
+    [[[$block findInst $name] findITerm CLK] getNet] setSigType CLOCK
+    puts [format "  early: %s at %.1f ps, %.1f ps ahead; buffer port_skew_%d" $name $arrival [expr {$mean - $arrival}] \
+      $port_skew_buffers]
+  }
+}
+puts "port skew buffers: $port_skew_buffers"
+
 # Size up the driver of each pin still over the slew limit on the first ECO's extracted wires, as the first ECO
 # does on its own. On the rebudgeted top one repair buffer's long wire left an inverter at 324 ps against 320.
 proc size_slew_drivers {} {
