@@ -149,20 +149,20 @@ partition pin at the partitions' own insertion delay, so the partition's inserti
 
 .. figure-source: build/hdpc_slice/handoff/hdpc_slice_{slow,typical,fast}.latency (insertion)
 .. figure-source: build/hdpc_slice/handoff/hdpc_slice_{slow,typical,fast}.lib (clock tree path, pin capacitance)
-.. figure-source: build/signoff/hdpc_slice/report.json (sign-off arrival, slice_signoff_6)
+.. figure-source: build/signoff/hdpc_slice/report.json (sign-off arrival, release_slice_signoff)
 
 ======  =============  ==============  ====================  =====================  ================
 corner  view           insertion (ps)  clock tree path (ps)  sign-off arrival (ps)  ``clk`` pin (fF)
 ======  =============  ==============  ====================  =====================  ================
-SS      0.63 V, 100 C  319.2           269.7 to 363.3        345.6                  11.14
-TT      0.70 V, 25 C   238.2           207.1 to 273.9        253.6                  11.50
-FF      0.77 V, 0 C    192.9           171.8 to 223.6        203.1                  12.06
+SS      0.63 V, 100 C  317.1           279.1 to 371.2        342.5                  10.44
+TT      0.70 V, 25 C   236.3           213.3 to 278.9        251.2                  10.80
+FF      0.77 V, 0 C    191.0           171.1 to 227.8        201.1                  11.36
 ======  =============  ==============  ====================  =====================  ================
 
 The insertion is the mean clock arrival at the partition's registers from its ``clk`` pin, as the views give it, and
 the clock tree path runs from the Liberty's minimum to its maximum. The views are written without a driver on
 ``clk``. The partition's own sign-off, with a ``BUFx4f_ASAP7_75t_R`` on ``clk``, gives the arrival in the fifth
-column, a clock skew of 53.0 ps, a port skew of 19.8 ps at SS and a clock slew of 38.4 ps at TT.
+column, a clock skew of 41.1 ps, a port skew of 17.2 ps at SS and a clock slew of 35.5 ps at TT.
 
 .. figure-source: build/signoff/hdpc_top/report.json (top_signoff_8)
 

@@ -11,7 +11,7 @@ FLAT_RUNS = func_ss func_ff shift_ss shift_ff
 # Each run holds the whole design with its parasitics, about 8 GB; lower FLAT_JOBS when the machine is busy.
 FLAT_JOBS ?= 4
 
-.PHONY: flat-timing $(addprefix flat-run-,$(FLAT_RUNS))
+.PHONY: flat-timing flat-summary $(addprefix flat-run-,$(FLAT_RUNS))
 
 # both modes at both corners, one corner and one mode to an sta process
 flat-timing: $(FLAT_TOP_SPEF) $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF)
@@ -19,6 +19,11 @@ flat-timing: $(FLAT_TOP_SPEF) $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(FLAT_S
 	@rm -f $(foreach run,$(FLAT_RUNS),$(FLAT_BUILD)/$(run).status $(FLAT_BUILD)/$(run).tsv $(FLAT_BUILD)/$(run).annotation.tsv)
 	@echo "flat timing: $(FLAT_TOP_NETLIST) with $(FLAT_SLICE_NETLIST) in u_slice_0 to u_slice_7, $(FLAT_JOBS) runs at a time"
 	-@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j $(FLAT_JOBS) $(addprefix flat-run-,$(FLAT_RUNS))
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-summary
+
+# Merge the four runs' tables and give the verdict. On a busy machine the runs can also be started one at a time
+# (make flat-run-func_ss and so on) and merged with this target.
+flat-summary:
 	@printf 'mode\tcorner\tcheck\tscope\tworst\tcoef\tcand\tcmd\tmul\tld\tul\n' > $(FLAT_BUILD)/flat_timing.tsv
 	@printf 'mode\tcorner\tloaded_unannotated\tdangling_unannotated\treported_unannotated\tpartially_unannotated\n' \
 		> $(FLAT_BUILD)/flat_annotation.tsv
