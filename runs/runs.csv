@@ -46,3 +46,12 @@ top_eco_8,hdpc_top,5a6812a,ECO detailed route,24.3,0,10.0,,0,205077,,second ECO 
 flat_after_2,both,5a6812a,flat timing,23.6,,8.0,,,205077,,flat timing on top_eco_8 and slice_signoff_6: func SS and FF pass (hold +8.0 ps at FF, least group +10.1 ps); legs within the new maxima but u_slice_6/7 cmd at 564.4 ps against 550
 flat_after_3,both,5a6812a,flat timing,23.6,,8.0,,,205077,,flat timing shift runs on top_eco_8 complete the set: FLAT TIMING PASS in all four runs (shift setup +234.0 ps at SS; hold +8.0 ps at FF)
 top_signoff_8,hdpc_top,5a6812a,sign-off,23.6,0,10.0,,0,205077,28159,whole run on top_eco_8 (clock drivers moved to u_slice_1 and u_slice_7): SIGNOFF PASS; hold +10.0 ps at FF in both modes; scan shift passes all eleven chains on its netlist; recorded in runs/signoff.csv
+release_probe_slice,hdpc_slice,4a7c7f9,sign-off,9.6,0,7.3,,0,19276,35342,signoff run --release on slice_signoff_6's database before the rebuild: SIGNOFF PASS
+release_probe_top,hdpc_top,5a6812a,sign-off,23.6,0,10.0,,0,205077,28159,signoff run --release on top_eco_8 with the views then committed: SIGNOFF PASS in 5354 s at -j 6
+release_slice_1,hdpc_slice,4a7c7f9,ECO detailed route,26.2,0,10.0,,0,19276,35632,clean rebuild of commit 881c462 (make -k -j2 signoff): global route -90.3 ps before repair; detailed placement mirrored 9454 instances against 9453 before, so the layout differs from slice_signoff_6; estimated figures
+release_slice_signoff,hdpc_slice,4a7c7f9,sign-off,19.0,0,9.5,0,0,19276,35632,whole run in the rebuild: SIGNOFF PASS; IR 0.374%; 49.3 mW; view insertion 317.1/236.3/191.0 ps; recorded in runs/signoff.csv
+release_slice_release,hdpc_slice,4a7c7f9,sign-off,19.0,0,9.5,0,0,19276,35632,signoff run --release on release_slice_1 with the lock compared: SIGNOFF PASS
+release_top_1,hdpc_top,5a6812a,ECO detailed route,12.7,0,10.0,,0,205077,,top of the clean rebuild on release_slice_1's views: global route +1.5 ps after repair; no partition clock driver moved; estimated figures
+release_top_signoff,hdpc_top,5a6812a,sign-off,8.7,0,10.0,,0,205077,27938,whole run on release_top_1: SIGNOFF FAIL on clocks only (port skew 51.1 ps at SS against 50 on two load-chain registers); IR 1.91%; 409.0 mW
+release_scan,both,5a6812a,scan shift,,,,,,,,scan shift in the rebuild: partition 8 chains and top 11 chains (release_top_1's netlist) pass; 27 s and 3463 s
+release_top_2,hdpc_top,5a6812a,sign-off,-49.8,,10.0,,,205077,,second ECO with the port skew step ahead of hold repair: clocks passes; setup -49.8 ps at SS from m_axis_tready through a new HB4xp67 on a 36-load net; recorded by its whole sign-off
