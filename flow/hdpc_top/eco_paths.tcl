@@ -260,6 +260,55 @@ for {set slice 0} {$slice < 8} {incr slice} {
   puts [format "clock driver %s of u_slice_%d/clk moved %.1f um to the pin" [$driver getName] $slice $distance]
 }
 
+
+# Size up the driver of each pin still over the slew limit on the first ECO's extracted wires, as the first ECO
+# does on its own. On the rebudgeted top one repair buffer's long wire left an inverter at 324 ps against 320.
+proc size_slew_drivers {} {
+  set sized 0
+  for {set round 0} {$round < 3} {incr round} {
+    tee -variable report -quiet {report_check_types -max_slew -violators}
+    set drivers [dict create]
+    foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $report] {
+      set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [$net getSigType] ne "CLOCK"} { dict set drivers [$driver getInst] 1 }
+    }
+    if {[dict size $drivers] == 0} break
+    set changed 0
+    foreach inst [dict keys $drivers] {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*x)(\d+)(f?)(_ASAP7_75t_\w+)$} $master -> stem drive fast vt]} continue
+      set stronger {}
+      foreach cell [get_lib_cells ${stem}*$vt] {
+        set name [get_name $cell]
+        if {[regexp "^[string map {. \\.} $stem](\\d+)(f?)$vt\$" $name -> other_drive] && $other_drive > $drive
+            && ![string match *xp* $name]} {
+          lappend stronger [list $other_drive $name]
+        }
+      }
+      if {[llength $stronger] == 0} continue
+      set choice [lindex [lsort -integer -index 0 $stronger] [expr {min(1, [llength $stronger] - 1)}] 1]
+      replace_cell [$inst getName] $choice
+      incr changed
+    }
+    puts "slew round $round: [dict size $drivers] drivers, $changed sized up"
+    incr sized $changed
+    if {$changed == 0} break
+  }
+  return $sized
+}
+puts "slew drivers sized up: [size_slew_drivers]"
+
+set nets [resistive_nets $missing $wire_limit $group_size]
+puts "nets split: [dict size $nets], buffers: [split_resistive_nets $nets $group_size]"
+report_state "after the splits, new wires estimated"
+
+# Setup repair sizes and swaps cells only, as in the first ECO, then the hold cells on what still misses.
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_buffering
+shorten_hold_cells $hold_cell_setup_margin $hold_cell_keep
+
+unset_dont_use [get_lib_cells HB*_ASAP7*]
+repair_timing -hold -hold_margin $hold_margin
 # Delay the clock of a stream port register that sits too far ahead of the others. The sign-off limits the spread
 # of the clock arrival over the registers that meet the stream ports to 50 ps either side of their mean at SS. The
 # clean rebuild of the release (release_top_1) clocked u_load_chain.g_stage[0].previous_tag[12] 51.1 ps ahead of
@@ -267,6 +316,9 @@ for {set slice 0} {$slice < 8} {incr slice} {
 # registers here are those at the far end of a timing path from or to a stream port. Each one more than
 # port_skew_limit - port_skew_margin ahead of the mean gets a buffer in front of its clock pin; the rounds repeat
 # while any is left and add a buffer each. A register too late is only reported: nothing here can make it earlier.
+# The step runs after the resizer's hold repair and before the endpoint padding: run ahead of the repair (in
+# release_top_2), it left the repair to put an HB4xp67 on a 36-load net of m_axis_tready, whose extracted wires cost
+# 187 ps at SS and failed setup by 49.8 ps; here the hold that the later clock costs is padded at the endpoints.
 set port_skew_limit 50
 set port_skew_margin 10
 set port_skew_buffer BUFx2_ASAP7_75t_L
@@ -338,54 +390,6 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "port skew buffers: $port_skew_buffers"
 
-# Size up the driver of each pin still over the slew limit on the first ECO's extracted wires, as the first ECO
-# does on its own. On the rebudgeted top one repair buffer's long wire left an inverter at 324 ps against 320.
-proc size_slew_drivers {} {
-  set sized 0
-  for {set round 0} {$round < 3} {incr round} {
-    tee -variable report -quiet {report_check_types -max_slew -violators}
-    set drivers [dict create]
-    foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $report] {
-      set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
-      set driver [$net getFirstOutput]
-      if {$driver ne "NULL" && [$net getSigType] ne "CLOCK"} { dict set drivers [$driver getInst] 1 }
-    }
-    if {[dict size $drivers] == 0} break
-    set changed 0
-    foreach inst [dict keys $drivers] {
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(.*x)(\d+)(f?)(_ASAP7_75t_\w+)$} $master -> stem drive fast vt]} continue
-      set stronger {}
-      foreach cell [get_lib_cells ${stem}*$vt] {
-        set name [get_name $cell]
-        if {[regexp "^[string map {. \\.} $stem](\\d+)(f?)$vt\$" $name -> other_drive] && $other_drive > $drive
-            && ![string match *xp* $name]} {
-          lappend stronger [list $other_drive $name]
-        }
-      }
-      if {[llength $stronger] == 0} continue
-      set choice [lindex [lsort -integer -index 0 $stronger] [expr {min(1, [llength $stronger] - 1)}] 1]
-      replace_cell [$inst getName] $choice
-      incr changed
-    }
-    puts "slew round $round: [dict size $drivers] drivers, $changed sized up"
-    incr sized $changed
-    if {$changed == 0} break
-  }
-  return $sized
-}
-puts "slew drivers sized up: [size_slew_drivers]"
-
-set nets [resistive_nets $missing $wire_limit $group_size]
-puts "nets split: [dict size $nets], buffers: [split_resistive_nets $nets $group_size]"
-report_state "after the splits, new wires estimated"
-
-# Setup repair sizes and swaps cells only, as in the first ECO, then the hold cells on what still misses.
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_buffering
-shorten_hold_cells $hold_cell_setup_margin $hold_cell_keep
-
-unset_dont_use [get_lib_cells HB*_ASAP7*]
-repair_timing -hold -hold_margin $hold_margin
 pad_hold_endpoints $hold_margin path_hold
 
 # The stream inputs keep more hold than the margin. On top_eco_4, flat timing across both levels read 9.9 ps less
