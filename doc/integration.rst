@@ -12,9 +12,10 @@ edge. Signals route on M1 to M7, and M8 and M9 carry power only. What the engine
 register protocol are given in the Murun-HDPC specification and the Murun-HDPC interface. This guide covers what you
 need to place the block on the chip.
 
-The partition is signed off on the RTL of commit 4a7c7f9 in run slice_signoff_6, after the rebudget of its port
-budgets, and the top on that partition in run top_signoff_8 on its final database top_eco_8 (RTL of 5a6812a, scan
-ports widened). Every figure that involves the SRAMs rests on their typical-only views and on estimated SRAM power.
+The partition of the hand-off set comes from the release's clean rebuild and is signed off on the RTL of commit
+4a7c7f9 in run release_slice_signoff, after the rebudget of its port budgets. The top figures come from run
+top_signoff_8 on its final database top_eco_8 (RTL of 5a6812a, scan ports widened), which was built on the
+partition of the earlier closure (slice_signoff_6); the rebuild's top is not yet signed off (see Open items). Every figure that involves the SRAMs rests on their typical-only views and on estimated SRAM power.
 
 Views
 =====
@@ -367,6 +368,11 @@ The miss costs nothing on this die: flat timing across both levels on the final 
 modes, with setup +23.6 ps at SS, hold +8.0 ps at FF, and the least partition pin group +10.1 ps (hold at FF on the
 ``ul`` pins of ``u_slice_5``). It matters if you build your own top around the partition with its constraint set:
 the ``cmd`` budget of 550 ps then promises more than this top gives the north pair.
+
+The release itself is open too (``release_rebuild``). The clean rebuild's partition passed its whole sign-off and
+``signoff run --release``, but its top missed the clock port skew at SS by 1.1 ps (51.1 against 50 ps). The top's
+second ECO now delays the clock of stream port registers that sit too far ahead of their mean, and the top built
+with it has so far had only part of its sign-off.
 
 Other weaknesses that you should know:
 

@@ -54,4 +54,5 @@ release_slice_release,hdpc_slice,4a7c7f9,sign-off,19.0,0,9.5,0,0,19276,35632,sig
 release_top_1,hdpc_top,5a6812a,ECO detailed route,12.7,0,10.0,,0,205077,,top of the clean rebuild on release_slice_1's views: global route +1.5 ps after repair; no partition clock driver moved; estimated figures
 release_top_signoff,hdpc_top,5a6812a,sign-off,8.7,0,10.0,,0,205077,27938,whole run on release_top_1: SIGNOFF FAIL on clocks only (port skew 51.1 ps at SS against 50 on two load-chain registers); IR 1.91%; 409.0 mW
 release_scan,both,5a6812a,scan shift,,,,,,,,scan shift in the rebuild: partition 8 chains and top 11 chains (release_top_1's netlist) pass; 27 s and 3463 s
-release_top_2,hdpc_top,5a6812a,sign-off,-49.8,,10.0,,,205077,,second ECO with the port skew step ahead of hold repair: clocks passes; setup -49.8 ps at SS from m_axis_tready through a new HB4xp67 on a 36-load net; recorded by its whole sign-off
+release_top_2,hdpc_top,5a6812a,sign-off,-49.8,,10.0,,,205077,,second ECO with the port skew step ahead of hold repair: clocks passes; setup -49.8 ps at SS from m_axis_tready through a new HB4xp67 on a 36-load net; its whole sign-off also failed routing's rule check, whose openroad was killed (-9) for memory while the next ECO's detailed route ran beside it
+release_top_3,hdpc_top,5a6812a,sign-off,8.7,,10.0,,,205077,,second ECO with the port skew step after hold repair (4 clock buffers; 1 and 57 delay cells as in release_top_1); partial sign-off (parasitics slack clocks electrical) passes: port skew 33.7 ps; worst slew 319.8 ps; the rest not run

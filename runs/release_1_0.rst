@@ -1,0 +1,131 @@
+Release 1.0: the clean rebuild
+==============================
+
+The release asks for one rebuild of both levels from a clean checkout with an empty ``build/``, by
+``make signoff``, followed by ``signoff run --release`` at both levels with nothing open. This record gives what
+that rebuild did, where it missed, and what was done about it.
+
+The rebuild
+-----------
+
+A fresh clone of commit 881c462 got an empty build folder, and ``make -k -j2 signoff FLAT_JOBS=2`` started at
+04:36:52 UTC. The two jobs let the partition's sign-off and scan shift run beside the top's flow. Stage times
+come from the logs' times against the start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - run
+     - wall time from the start
+     - result
+   * - partition flow, synthesis to GDS, SPEF and views
+     - release_slice_1
+     - 0 to 61 min
+     - global route -90.3 ps setup before its repair; ECO estimate +26.2 ps setup, +10.0 ps hold; 4 hold cells
+       taken off setup-failing paths, 145 hold buffers added
+   * - partition sign-off
+     - release_slice_signoff
+     - 61 to 74 min
+     - SIGNOFF PASS: setup +19.0 ps at SS, hold +9.5 ps at FF, 35,632 cells, IR 0.374%, 49.3 mW
+   * - partition scan shift
+     - release_scan
+     - 59 min
+     - 8 chains of 377 or 378 pass (27 s)
+   * - top flow, synthesis to GDS and SPEF
+     - release_top_1
+     - 62 to 145 min
+     - global route +1.5 ps setup after repair; second ECO estimate +12.7 ps setup, +10.0 ps hold; no
+       partition clock driver needed moving, since the tree gave every partition clock pin about 70 ps of slew
+   * - top sign-off
+     - release_top_signoff
+     - 145 to 200 min
+     - SIGNOFF FAIL on ``clocks``: port skew 51.1 ps at SS against 50 (two of 545 stream port registers over);
+       every other check passed (setup +8.7 ps at SS, hold +10.0 ps at FF, IR 1.91%, 409.0 mW)
+   * - top scan shift
+     - release_scan
+     - 144 to 202 min
+     - all eleven chains pass (3,463 s, most of it building the top in Verilator)
+   * - flat timing
+     - none
+     - from 202 min
+     - stopped unfinished at 224 min, once the top sign-off had failed, to free the machine for the fix
+
+The four-state reset simulation and the floorplan check passed in the first minutes.
+
+**The flow does not repeat bit for bit.** The rebuild's logs equal the earlier build's up to detailed placement,
+where the placer's mirroring step turned 9,454 instances against 9,453 before (4_2_cts_repair: 11,915 against
+11,919), on the same netlist and scripts. From global route on, the two builds differ. The rebuilt partition came
+out better (setup +19.0 against +9.6 ps), and its views moved (insertion 317.1 against 319.2 ps at SS). The views
+committed under handoff/ no longer equalled the built ones, which the top's ``[[rebuilt]]`` check would have
+failed, so the rebuilt views and plain SDCs were committed (ad000b5) while the top's flow ran and before its
+sign-off read them. No flow input changed in that commit.
+
+The miss and its fix
+--------------------
+
+The rebuilt top's tree clocked two registers at the foot of the load chain,
+``u_load_chain.g_stage[0].previous_tag[12]`` and ``previous_data[182]``, 51.1 ps ahead of the mean arrival of the
+545 registers that meet the stream ports, against 50 ps. The earlier build's tree had left them inside
+(38.1 ps). Nothing in the flow looked at this spread after the tree.
+
+The second ECO (``flow/hdpc_top/eco_paths.tcl``) now finds the registers at the far end of a timing path from or to
+a stream port (543 of them), and puts a ``BUFx2_ASAP7_75t_L`` in front of the clock pin of each one more than 40 ps
+ahead of their mean at SS, in rounds until none is left. It reports, and does not touch, a register too late. Its
+arrivals carry the SDC's late derate, so they read about 7% wider than the sign-off's.
+
+On the rebuild's database the step found four registers (56.8, 42.5, 42.6 and 57.2 ps ahead) and put one buffer in
+front of each; the next round found none, with the earliest 39.1 ps ahead.
+
+The top was then run again from its second ECO in the same checkout (release_top_2), since the first ECO and
+everything before it had not changed.
+
+First attempt: the step ahead of hold repair (release_top_2)
+------------------------------------------------------------
+
+In the first version the step ran ahead of the resizer's hold repair. Its whole sign-off (release_top_2, ``--record``)
+passed ``clocks``, so the port skew was mended, but failed ``slack``: setup at SS read -49.8 ps on seven endpoints,
+from ``m_axis_tready`` into ``u_unload_chain.m_axis_tdata[48]`` and its neighbours. The hold repair had now put
+four buffers in where release_top_1 had one, among them ``hold15626`` (``HB4xp67_ASAP7_75t_R``) on a 36-load net
+behind ``m_axis_tready``. The ECO sees its new nets without wires and estimated +6.0 ps. Extracted, that cell drove
+its five loads with a 140 ps edge and took 187 ps. The same run also failed ``routing``: the router's rule check was
+killed (exit -9) for memory while the next ECO's detailed route ran beside it, which is this record's fault, not
+the layout's. Every other check passed. Flat timing on it was stopped, since its top no longer met setup.
+
+Second attempt: the step after hold repair (release_top_3)
+----------------------------------------------------------
+
+The step now runs after the resizer's hold repair and before the endpoint padding, so that the hold that a later
+clock costs is padded with delay cells at the registers' own inputs. On the same database the hold repair then
+added one buffer, as in release_top_1. The step again found the same four registers and buffered them, with the
+earliest 37.8 ps ahead after it. The padding added 1 and 57 delay cells, as before, and the ECO estimated +12.7 ps
+setup and +10.0 ps hold.
+
+Only part of the sign-off has run on release_top_3 (``--only parasitics,slack,clocks,electrical``, SIGNOFF PARTIAL):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - pass: setup +8.7, +150.5 and +198.8 ps at SS, TT and FF in func, +247.8 ps in shift at SS; hold +16.6,
+       +11.7 and +10.0 ps
+   * - clocks
+     - pass: port skew 33.7 ps at SS (0 of 545 registers over), clock skew 115.8 ps, clock slew 37.4 ps
+   * - electrical
+     - pass: worst slew 319.8 ps against 320
+   * - parasitics
+     - pass
+
+Not run on it: the rest of the whole sign-off (layout, DRC, LVS, drop, power, function and the record), flat timing
+and scan shift, and ``signoff run --release``. Since release_top_3 comes from a rerun of one stage and not from one
+uninterrupted rebuild, the release's exit criterion still asks for a clean rebuild with the fixed second ECO.
+
+What the session's runs cost
+----------------------------
+
+Memory bounded what could run side by side: a top sign-off holds about 12 GB, a flat run 8 GB, the top's scan
+shift build about 18 GB and a top detailed route 25 GB, on a machine of 47 GB. One overlap too many cost
+release_top_2's routing check.
+

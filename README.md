@@ -23,15 +23,46 @@ the spine, the south strip with the stream ports at the bottom.*
 *The south 93 um of `hdpc_top` (top_eco_7): the 43.2 um stream strip with the load and unload front ends at the
 foot of the spine, and the bottom of pair 0 on either side.*
 
-**Status: both levels signed off on the rebudgeted partition.** The whole `signoff` run gives SIGNOFF PASS on the partition (slice_signoff_6) and on the top's final database (top_signoff_8 on top_eco_8); flat timing across both levels passes in both modes, and scan shift passes through every chain at both levels. The partition's port budgets were rebudgeted once from flat timing of the first closure
-(runs/rebudget.rst). The partition was closed again on the new budgets (slice_signoff_6, SIGNOFF PASS) and the top
-on the new partition (top_signoff_7 on top_eco_7, then top_signoff_8 on top_eco_8, both SIGNOFF PASS). Flat timing on top_eco_7 missed hold by 9.7 ps at FF
-through `u_slice_1`'s load inputs, behind a partition clock pin left 88 um from its driver by the first ECO. The
-second ECO now moves such drivers to their pins, and on the top built with it (top_eco_8) flat timing passes in
-both modes at SS and FF (setup +23.6 ps, hold +8.0 ps). The RTL is frozen at commit 4a7c7f9, with the top's scan ports widened after it at 5a6812a
-(runs/rtl_freeze.rst). Figures come from the flow at this README's commit, each from the run that its row names.
-Figures at the top rest on the partition's views and are estimates, and every figure that touches the SRAMs rests
-on their typical-only models.
+**Status: both levels signed off on the closure builds; release 1.0 not yet tagged.** The release's clean rebuild (`make -k -j2 signoff
+FLAT_JOBS=2` from an empty build/ at commit 881c462, runs/release_1_0.rst) gave SIGNOFF PASS on the partition
+(release_slice_signoff) and passed scan shift through every chain, but the top's whole run failed one item: the
+clock port skew at SS read 51.1 ps against 50 on two stream port registers, because the flow does not repeat bit for
+bit and the rebuilt tree came out differently. The top's second ECO now delays such registers' clocks after its hold repair (commit
+91da942; a first version ahead of the repair, release_top_2, broke setup), and the top was run again from that stage
+in the same checkout (release_top_3). A partial sign-off of that top (parasitics, slack, clocks and electrical)
+passes, with setup +8.7 ps at SS, hold +10.0 ps at FF and port skew 33.7 ps; its whole run is still to come. The
+"one clean rebuild" of the release therefore still needs a second full rebuild with the fix, and the
+`signoff run --release` runs and the v1.0 tag follow it (see What is closed and what is open). The partition's port
+budgets were rebudgeted once from flat timing (runs/rebudget.rst). The RTL is frozen at commit 4a7c7f9, with the
+top's scan ports widened after it at 5a6812a (runs/rtl_freeze.rst). Each figure below names the run that made it; the Release
+rebuild table gives the rebuild's, and the targets table the closure builds'. Figures at the top rest on the partition's views, and every figure that touches the SRAMs rests on
+their typical-only models.
+
+## Release rebuild
+
+Release 1.0 is built from one clean checkout (runs/release_1_0.rst). Its runs so far, each in a fresh clone with an
+empty build/:
+
+| run | what | verdict | figures |
+|---|---|---|---|
+| release_slice_1 | partition flow, synthesis to GDS and views (commit 881c462) | built in 61 min | ECO estimate +26.2 ps setup, +10.0 ps hold |
+| release_slice_signoff | whole sign-off of the partition (`--record`) | SIGNOFF PASS | setup +19.0 ps at SS, hold +9.5 ps at FF, 35,632 cells, IR 0.374%, 49.3 mW |
+| release_slice_release | `signoff run --release` on the partition, lock compared | SIGNOFF PASS | as above |
+| release_scan | scan shift of the partition and of the top of release_top_1 | SCAN SHIFT PASS at both levels | 8 partition chains; 11 top chains (3,463 s) |
+| release_top_1 | top flow on the rebuilt partition, synthesis to GDS | built in 83 min | second ECO estimate +12.7 ps setup, +10.0 ps hold |
+| release_top_signoff | whole sign-off of release_top_1 | SIGNOFF FAIL on `clocks` only | port skew 51.1 ps at SS against 50 (2 of 545 registers); setup +8.7 ps, hold +10.0 ps |
+| release_top_2 | second ECO with the port skew step ahead of hold repair, and its whole sign-off | SIGNOFF FAIL on `slack`, and on `routing`, whose rule check was killed for memory by the next ECO running beside it | `clocks` passes; setup -49.8 ps at SS through a hold cell on an `m_axis_tready` net |
+| release_top_3 | second ECO with the step after hold repair (commit 91da942) | SIGNOFF PARTIAL: parasitics, slack, clocks and electrical pass; the rest not run | setup +8.7 ps at SS, hold +10.0 ps at FF; port skew 33.7 ps; worst slew 319.8 ps against 320 |
+
+`make -k -j2 signoff FLAT_JOBS=2` took 3 h 20 min to the top's failed sign-off, the partition's sign-off and scan
+shift running beside the top's flow. Flat timing of the rebuild was stopped each time the top failed, and has not
+run on a top that passes. The flow does not repeat bit for bit (detailed placement's mirroring turned 9,454
+instances against 9,453 on the same inputs), so the rebuilt partition's views were committed (ad000b5) before the
+top's sign-off read them.
+
+The targets below come from the closure builds, which passed everything at both levels (slice_signoff_6 and
+top_signoff_8, flat timing and scan shift on top_eco_8). `signoff run --release` on that top also gave SIGNOFF PASS
+(release_probe_top, 5,354 s), but its partition views are not the committed ones any more.
 
 ## Targets and results
 
@@ -113,7 +144,9 @@ Closed at this commit:
 - Flat timing across both levels on the final databases: FLAT TIMING PASS in both modes (runs/rebudget.rst).
 - The spine's core flops on two chains of 2,500, so that no chain is longer than the chains through the partitions.
 - The hand-off set (`make handoff`, with its manifest), the partition's views and plain SDCs committed under
-  handoff/, and the plain SDCs shown to give the project's slack per port group (runs/handoff_sdc.rst).
+  handoff/ (now from the rebuild's partition, release_slice_1), and the plain SDCs shown to give the project's slack
+  per port group on the earlier partition (runs/handoff_sdc.rst). The manifest is not committed, since the set
+  needs flat timing on a top that passes.
 - RTL freeze at commit 4a7c7f9, with the scan port widening after it (runs/rtl_freeze.rst).
 - The scan shift simulation through every chain at both levels, and flat timing across both levels in OpenSTA,
   each seen to fail on a bad input.
@@ -127,9 +160,13 @@ Open:
 - In shift mode OpenSTA passes no clock through a clock gate whose test enable is held at 1, so the flat shift runs
   time only the registers outside gated branches (2,688 of the partition's 3,019 registers have no clock there).
   The sign-off times every register at each level.
-- Release 1.0 from one clean rebuild (`make signoff` from an empty build/) has not been run.
-- CI (`.ci/run` in a clean clone with an empty HOME) passed in 1,486 s at commit 1190384, over the 20-minute aim,
-  with the partition's and the top's flows running beside it.
+- Release 1.0 is not tagged. Its clean rebuild passed at the partition (release_slice_signoff and its `--release`
+  run) but not at the top on the first try (see Release rebuild). A second clean rebuild with the fixed second ECO,
+  its whole top sign-off, flat timing and scan shift, and `signoff run --release` at the top are still to run.
+- The flow does not repeat bit for bit, so each rebuild gives a slightly different layout, and the partition's
+  committed views must be refreshed from the rebuild before the top's sign-off.
+- CI (`.ci/run` in a clean clone with an empty HOME) passed in 1,335 s at commit 23b352f, over the
+  20-minute aim.
 
 signoff/pending lists each open sign-off item.
 
@@ -147,8 +184,8 @@ It runs the model's self-test, the bench at both sizes, the four-state reset sim
 through global placement with its checks, `signoff run --only lock,design,bench,mutants,coverage` at both levels,
 `signoff run --early` at both levels (the top's on the partition's trial views), and the floorplan, scan and
 budget check. `make hdpc_slice-handoff` takes the partition through its ECO to GDS, SPEF and hand-off views
-(about 2 hours on 8 threads from a clean checkout), and `make hdpc_top-gds hdpc_top-spef` takes the top through its two ECO
-stages to GDS and SPEF (about 2 hours more). `make signoff` does both, runs the whole sign-off at each level (about 15 and 65
+(61 minutes on 8 threads in the release rebuild), and `make hdpc_top-gds hdpc_top-spef` takes the top through its two ECO
+stages to GDS and SPEF (83 minutes more there). `make signoff` does both, runs the whole sign-off at each level (about 15 and 65
 minutes) and then `make scan-shift` (about 30 minutes, most of it building the top in Verilator) and
 `make flat-timing` (about 20 minutes a run, four runs, 8 GB a process; `FLAT_JOBS` sets how many run at once).
 `make handoff` collects the hand-off set into build/handoff with a manifest of files, runs, commit and checksums.
