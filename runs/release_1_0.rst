@@ -122,8 +122,8 @@ Not run on it: the rest of the whole sign-off (layout, DRC, LVS, drop, power, fu
 and scan shift, and ``signoff run --release``. Since release_top_3 comes from a rerun of one stage and not from one
 uninterrupted rebuild, the release's exit criterion still asks for a clean rebuild with the fixed second ECO.
 
-What the session's runs cost
-----------------------------
+Memory
+------
 
 Memory bounded what could run side by side: a top sign-off holds about 12 GB, a flat run 8 GB, the top's scan
 shift build about 18 GB and a top detailed route 25 GB, on a machine of 47 GB. One overlap too many cost
