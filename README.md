@@ -165,8 +165,9 @@ Open:
   its whole top sign-off, flat timing and scan shift, and `signoff run --release` at the top are still to run.
 - The flow does not repeat bit for bit, so each rebuild gives a slightly different layout, and the partition's
   committed views must be refreshed from the rebuild before the top's sign-off.
-- CI (`.ci/run` in a clean clone with an empty HOME) passed in 1,335 s at commit 23b352f, over the
-  20-minute aim.
+- CI (`.ci/run` in a clean clone with an empty HOME) ran the test command one target at a time and took 1,335 s
+  at commit 23b352f, over the 20-minute aim. With three jobs it passed in 968 s on a clone of commit dced7e6, on a
+  machine that was also running the release rebuild.
 
 signoff/pending lists each open sign-off item.
 
@@ -178,9 +179,10 @@ Verilator 5, Icarus Verilog, KLayout with its Python module (for the picture) an
 
 The test command, which CI runs through `.ci/run`, is:
 
-    make test
+    make -j3 --output-sync=target test
 
-It runs the model's self-test, the bench at both sizes, the four-state reset simulation, the partition's flow
+Its three jobs run the partition's flow beside the bench and the sign-off's function checks; each target's output
+is printed whole when it ends. It runs the model's self-test, the bench at both sizes, the four-state reset simulation, the partition's flow
 through global placement with its checks, `signoff run --only lock,design,bench,mutants,coverage` at both levels,
 `signoff run --early` at both levels (the top's on the partition's trial views), and the floorplan, scan and
 budget check. `make hdpc_slice-handoff` takes the partition through its ECO to GDS, SPEF and hand-off views
