@@ -187,10 +187,15 @@ for {set round 0} {$round < 60} {incr round} {
 puts "hold cells removed from paths that miss setup: [llength $shed]; kept by the resizer: [llength $refused]"
 
 # Repair on the routed wires. The hold margin leaves room for the flat context, where hold inside a block reads a
-# few picoseconds worse.
+# few picoseconds worse. The setup margin covers the gap between this session's slack, on extracted wires for the
+# nets that stay and estimates for the nets that the ECO changes, and the sign-off's on the wires routed after it:
+# the sign-off read 7.2 and 9.0 ps less than the estimate in two rebuilds (release_slice_1, release_slice_2), and
+# the second missed by 3.3 ps on an SRAM enable behind ul_hold with a margin of 5. Hold repair keeps the same
+# setup margin, since by default it may spend setup down to zero on the estimate.
+set eco_setup_margin 15
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin 10 -setup_margin $eco_setup_margin
 
 # legalise only new and resized cells
 set locked {}
