@@ -122,6 +122,36 @@ Not run on it: the rest of the whole sign-off (layout, DRC, LVS, drop, power, fu
 and scan shift, and ``signoff run --release``. Since release_top_3 comes from a rerun of one stage and not from one
 uninterrupted rebuild, the release's exit criterion still asks for a clean rebuild with the fixed second ECO.
 
+Second rebuild: the partition misses setup (release_slice_2)
+-------------------------------------------------------------
+
+A second fresh clone, of commit dced7e6 with the fixed second ECO, got an empty build folder, and
+``make -k -j2 signoff FLAT_JOBS=2`` started at 11:05:28 UTC. The partition's flow ended after 78 min. Its layout
+again differed from the first rebuild's (view insertion 320.7 ps at SS against 317.1), so its views and plain SDCs
+were committed (4d024b4) while the top's flow ran; no flow input changed in that commit.
+
+The partition's whole sign-off (release_slice_2, ``--record``) failed one item:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 184 s
+           fail setup/func/SS: -0.003286 ns (at least 0), ul_hold to g_bank[1].g_half[1].u_ram/u_macro/ce_in;
+           1 of 7260 endpoints miss, by 0.003286 ns in all
+
+Every other check passed (hold +7.6 ps at FF, IR 0.374%, 49.2 mW, DRC and LVS clean). The path runs from the
+``ul_hold`` input, 420 ps after the reference clock pin, through three hold cells on the input net and one after
+the unload logic's NOR2, to the enable of one symbol SRAM. The ECO had estimated +5.7 ps at its end: its setup
+repair, with a margin of 5 ps, found nothing to do, and its hold repair may spend setup down to zero on the
+estimate, since ``repair_timing -hold`` takes no setup margin unless it is given one. The sign-off, on the wires
+routed after the ECO, read 9.0 ps less; in the first rebuild it had read 7.2 ps less (+26.2 against +19.0).
+
+**The fix.** The partition's ECO now repairs setup with a margin of 15 ps and gives its hold repair the same setup
+margin (593230d). Run again on release_slice_2's routed database (eco_margin_15), the setup repair swapped two
+endpoints' cells in Vt, the hold repair again added 138 buffers, and the ECO estimated +17.0 ps. A partial
+sign-off (``--only parasitics,slack,electrical,clocks``) passed with setup +9.3 ps at SS on the same path and hold
++7.6 ps at FF. That database is not the release: the rebuild was stopped while the top's detailed route ran,
+and a third clean rebuild started from 593230d.
+
 Memory
 ------
 

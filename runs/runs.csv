@@ -56,3 +56,6 @@ release_top_signoff,hdpc_top,5a6812a,sign-off,8.7,0,10.0,,0,205077,27938,whole r
 release_scan,both,5a6812a,scan shift,,,,,,,,scan shift in the rebuild: partition 8 chains and top 11 chains (release_top_1's netlist) pass; 27 s and 3463 s
 release_top_2,hdpc_top,5a6812a,sign-off,-49.8,,10.0,,,205077,,second ECO with the port skew step ahead of hold repair: clocks passes; setup -49.8 ps at SS from m_axis_tready through a new HB4xp67 on a 36-load net; its whole sign-off also failed routing's rule check, whose openroad was killed (-9) for memory while the next ECO's detailed route ran beside it
 release_top_3,hdpc_top,5a6812a,sign-off,8.7,,10.0,,,205077,,second ECO with the port skew step after hold repair (4 clock buffers; 1 and 57 delay cells as in release_top_1); partial sign-off (parasitics slack clocks electrical) passes: port skew 33.7 ps; worst slew 319.8 ps; the rest not run
+release_slice_2,hdpc_slice,4a7c7f9,sign-off,-3.3,-3.3,7.6,0,0,19276,35264,second clean rebuild (commit dced7e6; make -k -j2 signoff) built the partition in 78 min; ECO estimate +5.7 ps setup; whole run SIGNOFF FAIL on slack only: ul_hold to an SRAM ce_in at SS (1 of 7260 endpoints); IR 0.374%; 49.2 mW; the rebuild was stopped in the top's detailed route
+eco_margin_15,hdpc_slice,4a7c7f9,sign-off,9.3,0,7.6,0,0,19276,,release_slice_2's routed database through the ECO with a 15 ps setup margin in setup and hold repair (2 endpoints swapped in Vt; 138 hold buffers as before): estimate +17.0 ps; partial sign-off (parasitics slack electrical clocks) passes
+ci_three_jobs,both,4a7c7f9,CI,,,,,,,,.ci/run with make -j3 --output-sync=target test in a clean clone of dced7e6 with an empty HOME: passed in 968 s beside the rebuild (one job at a time took 1335 s at 23b352f)
