@@ -59,3 +59,6 @@ release_top_3,hdpc_top,5a6812a,sign-off,8.7,,10.0,,,205077,,second ECO with the 
 release_slice_2,hdpc_slice,4a7c7f9,sign-off,-3.3,-3.3,7.6,0,0,19276,35264,second clean rebuild (commit dced7e6; make -k -j2 signoff) built the partition in 78 min; ECO estimate +5.7 ps setup; whole run SIGNOFF FAIL on slack only: ul_hold to an SRAM ce_in at SS (1 of 7260 endpoints); IR 0.374%; 49.2 mW; the rebuild was stopped in the top's detailed route
 eco_margin_15,hdpc_slice,4a7c7f9,sign-off,9.3,0,7.6,0,0,19276,,release_slice_2's routed database through the ECO with a 15 ps setup margin in setup and hold repair (2 endpoints swapped in Vt; 138 hold buffers as before): estimate +17.0 ps; partial sign-off (parasitics slack electrical clocks) passes
 ci_three_jobs,both,4a7c7f9,CI,,,,,,,,.ci/run with make -j3 --output-sync=target test in a clean clone of dced7e6 with an empty HOME: passed in 968 s beside the rebuild (one job at a time took 1335 s at 23b352f)
+release_slice_3,hdpc_slice,4a7c7f9,ECO detailed route,18.3,0,10.0,,0,19276,35840,third clean rebuild (commit 593230d; make -k -j2 signoff) built the partition in 67 min: global route -143.8 ps before the ECO; 5 hold cells taken off setup-failing paths; no setup repair needed at a 15 ps margin; 229 hold buffers; the ECO's detailed route stopped once on a pin without access (DRT-1231) and ran again; estimated figures
+release_slice_3_signoff,hdpc_slice,4a7c7f9,sign-off,4.0,0,0.4,0,0,19276,35840,whole run in the third rebuild: SIGNOFF PASS; setup at SS on ul_hold to an SRAM ce_in; hold at FF on u_load staging[36] to an SRAM wd_in; IR 0.374%; 49.3 mW; view insertion 320.1/239.2/193.7 ps; recorded in runs/signoff.csv
+release_slice_3_release,hdpc_slice,4a7c7f9,sign-off,4.0,0,0.4,0,0,19276,35840,signoff run --release on release_slice_3 with the lock compared: SIGNOFF PASS (record within its tolerance; 1158 s at -j 4)
