@@ -299,6 +299,70 @@ proc size_slew_drivers {} {
 }
 puts "slew drivers sized up: [size_slew_drivers]"
 
+# Put a repeater on each signal net that is still over the slew limit on the first ECO's wires, where the driver
+# has no stronger size. The first ECO's hold repair puts HB hold cells in after its own slew repair, on wires it
+# sees only as estimates, and the hold cells have no stronger size: in the third clean rebuild (release_top_4) 15
+# pins behind HB4xp67 cells read up to 378.9 ps against 320 at sign-off. A net with at most four loads gets a
+# BUFx12f halfway between its driver and their centre, as the first ECO does; a net with more gets a BUFx6f at the
+# centre of each group of loads.
+proc split_slew_nets {group_size} {
+  set split 0
+  tee -variable report -quiet {report_check_types -max_slew -violators}
+  set nets [dict create]
+  foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $report] {
+    set sta_pin [get_pins -quiet $pin]
+    if {$sta_pin eq ""} continue
+    set net [[sta::sta_to_db_pin $sta_pin] getNet]
+    if {$net ne "NULL" && [$net getFirstOutput] ne "NULL" && [$net getSigType] ne "CLOCK"} { dict set nets $net 1 }
+  }
+  foreach net [dict keys $nets] {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+    if {[llength $loads] == 0} continue
+    set driver [[[$net getFirstOutput] getInst] getName]
+    if {[llength $loads] <= 4} {
+      set sum_x 0
+      set sum_y 0
+      foreach load $loads {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+      }
+      lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+      set x [expr {($driver_x + $sum_x / [llength $loads]) / 2}]
+      set y [expr {($driver_y + $sum_y / [llength $loads]) / 2}]
+      set pins [lmap load $loads { get_pins [[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName] }]
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name path_slew_[incr split] -net_name path_slew_net_$split
+      puts "net [$net getName] from $driver: [llength $loads] loads behind a repeater halfway"
+      continue
+    }
+    set groups [group_loads $loads $group_size]
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+      }
+      set pins [lmap load $group { get_pins [[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName] }]
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name path_slew_[incr split] -net_name path_slew_net_$split
+    }
+    puts "net [$net getName] from $driver: [llength $loads] loads in [llength $groups] groups"
+  }
+  return [list [dict size $nets] $split]
+}
+lassign [split_slew_nets $group_size] slew_nets slew_buffers
+puts "slew nets split: $slew_nets, buffers: $slew_buffers"
+
 set nets [resistive_nets $missing $wire_limit $group_size]
 puts "nets split: [dict size $nets], buffers: [split_resistive_nets $nets $group_size]"
 report_state "after the splits, new wires estimated"
