@@ -12,8 +12,8 @@ edge. Signals route on M1 to M7, and M8 and M9 carry power only. What the engine
 register protocol are given in the Murun-HDPC specification and the Murun-HDPC interface. This guide covers what you
 need to place the block on the chip.
 
-The partition of the hand-off set comes from the release's clean rebuild and is signed off on the RTL of commit
-4a7c7f9 in run release_slice_signoff, after the rebudget of its port budgets. The top figures come from run
+The partition of the hand-off set comes from the release's third clean rebuild and is signed off on the RTL of
+commit 4a7c7f9 in run release_slice_3_signoff, after the rebudget of its port budgets. The top figures come from run
 top_signoff_8 on its final database top_eco_8 (RTL of 5a6812a, scan ports widened), which was built on the
 partition of the earlier closure (slice_signoff_6); the rebuild's top is not yet signed off (see Open items). Every figure that involves the SRAMs rests on their typical-only views and on estimated SRAM power.
 
@@ -150,20 +150,20 @@ partition pin at the partitions' own insertion delay, so the partition's inserti
 
 .. figure-source: build/hdpc_slice/handoff/hdpc_slice_{slow,typical,fast}.latency (insertion)
 .. figure-source: build/hdpc_slice/handoff/hdpc_slice_{slow,typical,fast}.lib (clock tree path, pin capacitance)
-.. figure-source: build/signoff/hdpc_slice/report.json (sign-off arrival, release_slice_signoff)
+.. figure-source: build/signoff/hdpc_slice/report.json (sign-off arrival, release_slice_3_signoff)
 
 ======  =============  ==============  ====================  =====================  ================
 corner  view           insertion (ps)  clock tree path (ps)  sign-off arrival (ps)  ``clk`` pin (fF)
 ======  =============  ==============  ====================  =====================  ================
-SS      0.63 V, 100 C  317.1           279.1 to 371.2        342.5                  10.44
-TT      0.70 V, 25 C   236.3           213.3 to 278.9        251.2                  10.80
-FF      0.77 V, 0 C    191.0           171.1 to 227.8        201.1                  11.36
+SS      0.63 V, 100 C  320.1           282.4 to 375.4        346.8                  11.36
+TT      0.70 V, 25 C   239.2           216.3 to 292.3        254.7                  11.71
+FF      0.77 V, 0 C    193.7           173.4 to 246.5        204.0                  12.27
 ======  =============  ==============  ====================  =====================  ================
 
 The insertion is the mean clock arrival at the partition's registers from its ``clk`` pin, as the views give it, and
 the clock tree path runs from the Liberty's minimum to its maximum. The views are written without a driver on
 ``clk``. The partition's own sign-off, with a ``BUFx4f_ASAP7_75t_R`` on ``clk``, gives the arrival in the fifth
-column, a clock skew of 41.1 ps, a port skew of 17.2 ps at SS and a clock slew of 35.5 ps at TT.
+column, a clock skew of 56.3 ps, a port skew of 21.6 ps at SS and a clock slew of 39.2 ps at TT.
 
 .. figure-source: build/signoff/hdpc_top/report.json (top_signoff_8)
 
@@ -369,10 +369,11 @@ modes, with setup +23.6 ps at SS, hold +8.0 ps at FF, and the least partition pi
 ``ul`` pins of ``u_slice_5``). It matters if you build your own top around the partition with its constraint set:
 the ``cmd`` budget of 550 ps then promises more than this top gives the north pair.
 
-The release itself is open too (``release_rebuild``). The clean rebuild's partition passed its whole sign-off and
-``signoff run --release``, but its top missed the clock port skew at SS by 1.1 ps (51.1 against 50 ps). The top's
-second ECO now delays the clock of stream port registers that sit too far ahead of their mean, and the top built
-with it has so far had only part of its sign-off.
+The release itself is open too (``release_rebuild``). Three clean rebuilds each missed one item, since the flow
+does not repeat bit for bit: the first the top's clock port skew, the second the partition's setup by 3.3 ps, the
+third the top's slew limit on ten nets behind hold cells (worst 378.9 ps against 320). The third rebuild's partition,
+which this guide describes, passed its whole sign-off and ``signoff run --release``. The fix of the third miss has
+run only on that rebuild's database so far.
 
 Other weaknesses that you should know:
 
@@ -382,6 +383,8 @@ Other weaknesses that you should know:
 * In the shift mode, OpenSTA passes no clock through a clock gate whose test enable is held at 1, so the flat shift
   runs time only the registers outside gated branches, 2,688 of each partition's 3,019. The sign-off times the gated
   ones as well.
+* The partition's timing margins are thin: setup +4.0 ps at SS and hold +0.4 ps at FF in release_slice_3_signoff,
+  both on paths to the symbol SRAMs, whose views are typical only.
 * The stream inputs carry hold cells, because a minimum input delay of 0 counts from the early clock arrival at the
   reference register. Hold at FF is met by 10.0 ps on the whole block, and a far end that launches stream data earlier
   than the budget assumes uses that margin first.

@@ -152,6 +152,65 @@ sign-off (``--only parasitics,slack,electrical,clocks``) passed with setup +9.3 
 +7.6 ps at FF. That database is not the release: the rebuild was stopped while the top's detailed route ran,
 and a third clean rebuild started from 593230d.
 
+Third rebuild: the top misses the slew limit (release_slice_3, release_top_4)
+------------------------------------------------------------------------------
+
+A third fresh clone, of commit 593230d with both fixes, got an empty build folder, and
+``make -k -j2 signoff FLAT_JOBS=2`` started at 13:00:47 UTC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - run
+     - wall time from the start
+     - result
+   * - partition flow, synthesis to GDS, SPEF and views
+     - release_slice_3
+     - 0 to 67 min
+     - global route -143.8 ps before the ECO; 5 hold cells taken off setup-failing paths; 229 hold buffers; the
+       ECO's detailed route stopped once on a pin without access (DRT-1231) and ran again; ECO estimate +18.3 ps
+       setup, +10.0 ps hold
+   * - partition sign-off
+     - release_slice_3_signoff
+     - 67 to 77 min
+     - SIGNOFF PASS: setup +4.0 ps at SS (``ul_hold`` to an SRAM ``ce_in``), hold +0.4 ps at FF
+       (``u_load`` ``staging[36]`` to an SRAM ``wd_in``), 35,840 cells, IR 0.374%, 49.3 mW
+   * - ``signoff run --release`` on the partition, lock compared
+     - release_slice_3_release
+     - 77 to 97 min, beside the top's flow
+     - SIGNOFF PASS, the record within its tolerance
+   * - top flow, synthesis to GDS and SPEF
+     - release_top_4
+     - 67 to 156 min
+     - global route -49.4 ps after repair; first ECO estimate +5.2 ps, -58.6 ps on its extracted wires; second ECO
+       estimate +13.2 ps setup, +10.0 ps hold; the port skew step buffered one register (45.8 ps ahead) and left
+       one late register as it was
+   * - top sign-off
+     - release_top_4_signoff
+     - 156 to 219 min
+     - SIGNOFF FAIL on ``electrical`` only: 15 pins over the slew limit at SS, the worst 378.9 ps against 320;
+       every other check passed (setup +13.3 ps at SS, hold +10.0 ps at FF, port skew 44.6 ps, IR 1.91%,
+       409.3 mW, DRC and LVS clean)
+   * - top scan shift
+     - release_scan_3
+     - 156 to 218 min
+     - SCAN SHIFT PASS, all eleven chains (3,327 s, most of it building the top in Verilator)
+
+The partition's margins are thin: the sign-off read 14.3 ps less setup than the ECO's estimate (7.2 and 9.0 ps in
+the two rebuilds before) and 9.6 ps less hold (0.5 and 2.4 ps before). Both pass, and both are listed as
+weaknesses.
+
+**The top's miss.** The slew misses are ten nets, each from an ``HB4xp67`` hold cell that the first ECO's hold
+repair put in, to one load at the end of a long wire. The hold repair runs after that ECO's own slew repair and sees
+its new wires only as estimates. The second ECO read all of them on the first one's extracted wires (its log lists
+``hold16431/Y`` at 376.0 ps), but its slew step only sizes up drivers, and a hold cell has no stronger size, so it
+changed nothing ("slew round 0: 10 drivers, 0 sized up").
+
+The second ECO now also puts a repeater on each net still over the limit after that step: a ``BUFx12f`` halfway
+between the driver and its loads for a net of up to four loads, as the first ECO does, and a ``BUFx6f`` at the centre
+of each group of loads for a larger one.
+
 Memory
 ------
 

@@ -62,3 +62,6 @@ ci_three_jobs,both,4a7c7f9,CI,,,,,,,,.ci/run with make -j3 --output-sync=target 
 release_slice_3,hdpc_slice,4a7c7f9,ECO detailed route,18.3,0,10.0,,0,19276,35840,third clean rebuild (commit 593230d; make -k -j2 signoff) built the partition in 67 min: global route -143.8 ps before the ECO; 5 hold cells taken off setup-failing paths; no setup repair needed at a 15 ps margin; 229 hold buffers; the ECO's detailed route stopped once on a pin without access (DRT-1231) and ran again; estimated figures
 release_slice_3_signoff,hdpc_slice,4a7c7f9,sign-off,4.0,0,0.4,0,0,19276,35840,whole run in the third rebuild: SIGNOFF PASS; setup at SS on ul_hold to an SRAM ce_in; hold at FF on u_load staging[36] to an SRAM wd_in; IR 0.374%; 49.3 mW; view insertion 320.1/239.2/193.7 ps; recorded in runs/signoff.csv
 release_slice_3_release,hdpc_slice,4a7c7f9,sign-off,4.0,0,0.4,0,0,19276,35840,signoff run --release on release_slice_3 with the lock compared: SIGNOFF PASS (record within its tolerance; 1158 s at -j 4)
+release_top_4,hdpc_top,5a6812a,ECO detailed route,13.2,0,10.0,,0,205077,,top of the third clean rebuild (commit 593230d) on release_slice_3's views, built in 89 min: global route -49.4 ps after repair; first ECO estimate +5.2 ps and -58.6 ps on its extracted wires; second ECO buffered 1 port register's clock and padded 5 endpoints; estimated figures
+release_top_4_signoff,hdpc_top,5a6812a,sign-off,13.3,0,10.0,,0,205077,28735,whole run on release_top_4: SIGNOFF FAIL on electrical only (15 pins over the slew limit at SS behind HB4xp67 hold cells of the first ECO; worst 378.9 ps against 320); port skew 44.6 ps; IR 1.91%; 409.3 mW
+release_scan_3,both,5a6812a,scan shift,,,,,,,,scan shift in the third rebuild: all 11 top chains on release_top_4's netlist pass (3327 s); partition chains pass

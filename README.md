@@ -23,20 +23,19 @@ the spine, the south strip with the stream ports at the bottom.*
 *The south 93 um of `hdpc_top` (top_eco_7): the 43.2 um stream strip with the load and unload front ends at the
 foot of the spine, and the bottom of pair 0 on either side.*
 
-**Status: both levels signed off on the closure builds; release 1.0 not yet tagged.** The release's clean rebuild (`make -k -j2 signoff
-FLAT_JOBS=2` from an empty build/ at commit 881c462, runs/release_1_0.rst) gave SIGNOFF PASS on the partition
-(release_slice_signoff) and passed scan shift through every chain, but the top's whole run failed one item: the
-clock port skew at SS read 51.1 ps against 50 on two stream port registers, because the flow does not repeat bit for
-bit and the rebuilt tree came out differently. The top's second ECO now delays such registers' clocks after its hold repair (commit
-91da942; a first version ahead of the repair, release_top_2, broke setup), and the top was run again from that stage
-in the same checkout (release_top_3). A partial sign-off of that top (parasitics, slack, clocks and electrical)
-passes, with setup +8.7 ps at SS, hold +10.0 ps at FF and port skew 33.7 ps; its whole run is still to come. The
-"one clean rebuild" of the release therefore still needs a second full rebuild with the fix, and the
-`signoff run --release` runs and the v1.0 tag follow it (see What is closed and what is open). The partition's port
-budgets were rebudgeted once from flat timing (runs/rebudget.rst). The RTL is frozen at commit 4a7c7f9, with the
-top's scan ports widened after it at 5a6812a (runs/rtl_freeze.rst). Each figure below names the run that made it; the Release
-rebuild table gives the rebuild's, and the targets table the closure builds'. Figures at the top rest on the partition's views, and every figure that touches the SRAMs rests on
-their typical-only models.
+**Status: both levels signed off on the closure builds; release 1.0 not yet tagged.** The release asks for one
+clean rebuild (`make -k -j2 signoff FLAT_JOBS=2` from an empty build/) that passes at both levels, then
+`signoff run --release` at both. Three such rebuilds have run (runs/release_1_0.rst), and each missed one item,
+because the flow does not repeat bit for bit and each layout lands a little differently: the first missed the top's
+clock port skew (51.1 ps against 50), fixed in the top's second ECO (91da942); the second missed the partition's
+setup by 3.3 ps, fixed by a 15 ps setup margin in the partition's ECO (593230d); the third (commit 593230d) passed
+the partition's whole sign-off and its `--release` run (setup +4.0 ps, hold +0.4 ps) and scan shift through every
+chain, and its top passed every check but `electrical`, where ten nets from hold cells of the first ECO read up to
+378.9 ps of slew against 320. The second ECO now puts a repeater on such nets (see Release rebuild). The partition's
+port budgets were rebudgeted once from flat timing (runs/rebudget.rst). The RTL is frozen at commit 4a7c7f9, with
+the top's scan ports widened after it at 5a6812a (runs/rtl_freeze.rst). Each figure below names the run that made
+it; the Release rebuild table gives the rebuilds', and the targets table the closure builds'. Figures at the top
+rest on the partition's views, and every figure that touches the SRAMs rests on their typical-only models.
 
 ## Release rebuild
 
@@ -53,10 +52,16 @@ empty build/:
 | release_top_signoff | whole sign-off of release_top_1 | SIGNOFF FAIL on `clocks` only | port skew 51.1 ps at SS against 50 (2 of 545 registers); setup +8.7 ps, hold +10.0 ps |
 | release_top_2 | second ECO with the port skew step ahead of hold repair, and its whole sign-off | SIGNOFF FAIL on `slack`, and on `routing`, whose rule check was killed for memory by the next ECO running beside it | `clocks` passes; setup -49.8 ps at SS through a hold cell on an `m_axis_tready` net |
 | release_top_3 | second ECO with the step after hold repair (commit 91da942) | SIGNOFF PARTIAL: parasitics, slack, clocks and electrical pass; the rest not run | setup +8.7 ps at SS, hold +10.0 ps at FF; port skew 33.7 ps; worst slew 319.8 ps against 320 |
+| release_slice_2 | second rebuild (commit dced7e6): partition flow and whole sign-off | SIGNOFF FAIL on `slack` only | setup -3.3 ps at SS on `ul_hold` to an SRAM enable, after an ECO estimate of +5.7 ps; the rebuild was stopped |
+| eco_margin_15 | release_slice_2's routed database through the ECO with a 15 ps setup margin (commit 593230d) | SIGNOFF PARTIAL: parasitics, slack, electrical and clocks pass | setup +9.3 ps at SS, hold +7.6 ps at FF |
+| release_slice_3 | third rebuild (commit 593230d): partition flow, whole sign-off (`--record`) | SIGNOFF PASS | built in 67 min; setup +4.0 ps at SS, hold +0.4 ps at FF, 35,840 cells, IR 0.374%, 49.3 mW |
+| release_slice_3_release | `signoff run --release` on release_slice_3, lock compared | SIGNOFF PASS | as above |
+| release_top_4 | third rebuild: top flow and whole sign-off | SIGNOFF FAIL on `electrical` only | built in 89 min; 15 pins over the slew limit at SS (worst 378.9 ps against 320), all behind hold cells of the first ECO; setup +13.3 ps at SS, hold +10.0 ps at FF, port skew 44.6 ps, IR 1.91%, 409.3 mW |
+| release_scan_3 | scan shift of the third rebuild | SCAN SHIFT PASS | all eleven top chains on release_top_4's netlist (3,327 s) |
 
-`make -k -j2 signoff FLAT_JOBS=2` took 3 h 20 min to the top's failed sign-off, the partition's sign-off and scan
-shift running beside the top's flow. Flat timing of the rebuild was stopped each time the top failed, and has not
-run on a top that passes. The flow does not repeat bit for bit (detailed placement's mirroring turned 9,454
+`make -k -j2 signoff FLAT_JOBS=2` took 3 h 20 min to the top's failed sign-off in the first rebuild and 3 h 39 min
+in the third, the partition's sign-off and scan shift running beside the top's flow. Flat timing has not run to
+the end on a rebuilt top that passes. The flow does not repeat bit for bit (detailed placement's mirroring turned 9,454
 instances against 9,453 on the same inputs), so the rebuilt partition's views were committed (ad000b5) before the
 top's sign-off read them.
 
@@ -144,7 +149,7 @@ Closed at this commit:
 - Flat timing across both levels on the final databases: FLAT TIMING PASS in both modes (runs/rebudget.rst).
 - The spine's core flops on two chains of 2,500, so that no chain is longer than the chains through the partitions.
 - The hand-off set (`make handoff`, with its manifest), the partition's views and plain SDCs committed under
-  handoff/ (now from the rebuild's partition, release_slice_1), and the plain SDCs shown to give the project's slack
+  handoff/ (now from the third rebuild's partition, release_slice_3), and the plain SDCs shown to give the project's slack
   per port group on the earlier partition (runs/handoff_sdc.rst). The manifest is not committed, since the set
   needs flat timing on a top that passes.
 - RTL freeze at commit 4a7c7f9, with the scan port widening after it (runs/rtl_freeze.rst).
@@ -160,11 +165,15 @@ Open:
 - In shift mode OpenSTA passes no clock through a clock gate whose test enable is held at 1, so the flat shift runs
   time only the registers outside gated branches (2,688 of the partition's 3,019 registers have no clock there).
   The sign-off times every register at each level.
-- Release 1.0 is not tagged. Its clean rebuild passed at the partition (release_slice_signoff and its `--release`
-  run) but not at the top on the first try (see Release rebuild). A second clean rebuild with the fixed second ECO,
-  its whole top sign-off, flat timing and scan shift, and `signoff run --release` at the top are still to run.
+- Release 1.0 is not tagged. Three clean rebuilds each missed one item (see Release rebuild); the third passed the
+  partition's whole sign-off and `--release`, scan shift, and every check of the top but `electrical`. The fix of
+  that miss (a repeater on each net that a hold cell drives past the slew limit, in the second top ECO) has been run
+  only on the third rebuild's database, and a fourth clean rebuild, flat timing on it and `--release` at the top
+  are still to run.
 - The flow does not repeat bit for bit, so each rebuild gives a slightly different layout, and the partition's
-  committed views must be refreshed from the rebuild before the top's sign-off.
+  committed views must be refreshed from the rebuild before the top's sign-off. Its margins after the ECO are thin:
+  the third rebuild's partition signed off with setup +4.0 ps and hold +0.4 ps, 14.3 and 9.6 ps under the ECO's
+  estimate.
 - CI (`.ci/run` in a clean clone with an empty HOME) ran the test command one target at a time and took 1,335 s
   at commit 23b352f, over the 20-minute aim. With three jobs it passed in 968 s on a clone of commit dced7e6, on a
   machine that was also running the release rebuild.
