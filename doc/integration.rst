@@ -372,8 +372,8 @@ the ``cmd`` budget of 550 ps then promises more than this top gives the north pa
 The release itself is open too (``release_rebuild``). Three clean rebuilds each missed one item, since the flow
 does not repeat bit for bit: the first the top's clock port skew, the second the partition's setup by 3.3 ps, the
 third the top's slew limit on ten nets behind hold cells (worst 378.9 ps against 320). The third rebuild's partition,
-which this guide describes, passed its whole sign-off and ``signoff run --release``. The fix of the third miss has
-run only on that rebuild's database so far.
+which this guide describes, passed its whole sign-off and ``signoff run --release``. The second top ECO's repeater
+on such nets cut the third miss to 2 pins at 324.5 ps on that rebuild's database, and does not close it.
 
 Other weaknesses that you should know:
 

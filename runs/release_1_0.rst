@@ -196,6 +196,17 @@ A third fresh clone, of commit 593230d with both fixes, got an empty build folde
      - release_scan_3
      - 156 to 218 min
      - SCAN SHIFT PASS, all eleven chains (3,327 s, most of it building the top in Verilator)
+   * - flat timing
+     - release_flat_3
+     - 218 to 279 min
+     - FLAT TIMING PASS in both modes at SS and FF: setup +13.3 ps at SS, hold +0.4 ps at FF (inside the
+       partition, the same SRAM write data path as its own sign-off), least partition pin group +11.6 ps. The two
+       runs that make started were stopped at 222 min to free memory for the fix below, and the four runs went again
+       one or two at a time with ``make flat-run-RUN`` and ``make flat-summary``.
+
+The budget legs on this top are further over than on the closure build, though flat timing passes:
+``cmd`` 565.9 ps on ``u_slice_6`` (550), ``ld`` 560.4 ps on ``u_slice_1`` (540), ``ul_in`` 506.5 ps on ``u_slice_6``
+(420) and ``ul_out`` 751.7 ps on ``u_slice_6`` (480), with +59.4 ps of flat slack on the last (``budget_legs``).
 
 The partition's margins are thin: the sign-off read 14.3 ps less setup than the ECO's estimate (7.2 and 9.0 ps in
 the two rebuilds before) and 9.6 ps less hold (0.5 and 2.4 ps before). Both pass, and both are listed as
@@ -209,7 +220,25 @@ changed nothing ("slew round 0: 10 drivers, 0 sized up").
 
 The second ECO now also puts a repeater on each net still over the limit after that step: a ``BUFx12f`` halfway
 between the driver and its loads for a net of up to four loads, as the first ECO does, and a ``BUFx6f`` at the centre
-of each group of loads for a larger one.
+of each group of loads for a larger one (37d7e75). Run again from release_top_4's first ECO, outside the rebuild:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - second ECO
+     - partial sign-off (parasitics, slack, clocks, electrical)
+   * - eco_slew_1
+     - 37d7e75: 10 nets given a repeater, estimate +13.2 ps setup, +10.0 ps hold
+     - FAIL on ``electrical``: 2 pins over at SS, ``hold16400/Y`` at 323.7 ps and its load at 324.5 ps, a net
+       that the ECO had not read over 320; setup +12.1 ps, hold +10.0 ps, port skew 44.6 ps
+   * - eco_slew_2
+     - as eco_slew_1, with both slew steps working to 300 ps: 66 drivers sized up, 54 nets given a repeater
+     - FAIL on ``electrical``: 4 pins over at SS, the worst 655.7 ps at the input of one of the new repeaters;
+       setup +11.4 ps, hold +7.3 ps
+
+The fix cut the misses from 15 pins to 2 but does not close them, and the margin tried in eco_slew_2 made a new and
+larger miss whose cause was not found in this session; it was not committed. The top's slew therefore stays open.
 
 Memory
 ------

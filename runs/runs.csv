@@ -65,3 +65,6 @@ release_slice_3_release,hdpc_slice,4a7c7f9,sign-off,4.0,0,0.4,0,0,19276,35840,si
 release_top_4,hdpc_top,5a6812a,ECO detailed route,13.2,0,10.0,,0,205077,,top of the third clean rebuild (commit 593230d) on release_slice_3's views, built in 89 min: global route -49.4 ps after repair; first ECO estimate +5.2 ps and -58.6 ps on its extracted wires; second ECO buffered 1 port register's clock and padded 5 endpoints; estimated figures
 release_top_4_signoff,hdpc_top,5a6812a,sign-off,13.3,0,10.0,,0,205077,28735,whole run on release_top_4: SIGNOFF FAIL on electrical only (15 pins over the slew limit at SS behind HB4xp67 hold cells of the first ECO; worst 378.9 ps against 320); port skew 44.6 ps; IR 1.91%; 409.3 mW
 release_scan_3,both,5a6812a,scan shift,,,,,,,,scan shift in the third rebuild: all 11 top chains on release_top_4's netlist pass (3327 s); partition chains pass
+release_flat_3,both,5a6812a,flat timing,13.3,,0.4,,,,,flat timing of release_top_4 with release_slice_3 in all eight copies: FLAT TIMING PASS in both modes (setup +13.3 ps at SS; hold +14.2 ps at SS and +0.4 ps at FF inside the partition on staging to an SRAM wd_in; least partition pin group +11.6 ps hold at FF); stopped inside make for memory and run one run at a time (flat-run-X then flat-summary); legs over budget: cmd 565.9 (550) ld 560.4 (540) ul_in 506.5 (420) ul_out 751.7 (480)
+eco_slew_1,hdpc_top,5a6812a,sign-off,12.1,0,10.0,,,205077,,release_top_4's first-ECO database through the second ECO of 37d7e75 (a repeater on each of the 10 nets over 320 ps behind hold cells): partial sign-off (parasitics slack clocks electrical) fails electrical with 2 pins over at SS (hold16400/Y 323.7 ps and its load 324.5 ps, a net the ECO had not read over 320); port skew 44.6 ps
+eco_slew_2,hdpc_top,5a6812a,sign-off,11.4,0,7.3,,,205077,,as eco_slew_1 with both slew steps working to 300 ps (66 drivers sized up, 54 nets given repeaters): electrical fails with 4 pins over at SS, the worst 655.7 ps at the input of one of the new repeaters; not investigated for want of time and not committed

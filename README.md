@@ -29,9 +29,10 @@ clean rebuild (`make -k -j2 signoff FLAT_JOBS=2` from an empty build/) that pass
 because the flow does not repeat bit for bit and each layout lands a little differently: the first missed the top's
 clock port skew (51.1 ps against 50), fixed in the top's second ECO (91da942); the second missed the partition's
 setup by 3.3 ps, fixed by a 15 ps setup margin in the partition's ECO (593230d); the third (commit 593230d) passed
-the partition's whole sign-off and its `--release` run (setup +4.0 ps, hold +0.4 ps) and scan shift through every
-chain, and its top passed every check but `electrical`, where ten nets from hold cells of the first ECO read up to
-378.9 ps of slew against 320. The second ECO now puts a repeater on such nets (see Release rebuild). The partition's
+the partition's whole sign-off and its `--release` run (setup +4.0 ps, hold +0.4 ps), scan shift through every
+chain and flat timing, and its top passed every check but `electrical`, where ten nets from hold cells of the first ECO read up to
+378.9 ps of slew against 320. The second ECO now puts a repeater on such nets, which on that database cut the
+misses to 2 pins at 324.5 ps but does not close them (eco_slew_1, see Release rebuild). The partition's
 port budgets were rebudgeted once from flat timing (runs/rebudget.rst). The RTL is frozen at commit 4a7c7f9, with
 the top's scan ports widened after it at 5a6812a (runs/rtl_freeze.rst). Each figure below names the run that made
 it; the Release rebuild table gives the rebuilds', and the targets table the closure builds'. Figures at the top
@@ -58,6 +59,9 @@ empty build/:
 | release_slice_3_release | `signoff run --release` on release_slice_3, lock compared | SIGNOFF PASS | as above |
 | release_top_4 | third rebuild: top flow and whole sign-off | SIGNOFF FAIL on `electrical` only | built in 89 min; 15 pins over the slew limit at SS (worst 378.9 ps against 320), all behind hold cells of the first ECO; setup +13.3 ps at SS, hold +10.0 ps at FF, port skew 44.6 ps, IR 1.91%, 409.3 mW |
 | release_scan_3 | scan shift of the third rebuild | SCAN SHIFT PASS | all eleven top chains on release_top_4's netlist (3,327 s) |
+| release_flat_3 | flat timing of the third rebuild, both netlists and SPEFs | FLAT TIMING PASS in both modes at SS and FF | setup +13.3 ps at SS; hold +0.4 ps at FF inside the partition; least partition pin group +11.6 ps |
+| eco_slew_1 | release_top_4's first ECO through the second ECO of 37d7e75, outside the rebuild | SIGNOFF PARTIAL, FAIL on `electrical` | 2 pins over at SS (worst 324.5 ps against 320); setup +12.1 ps, hold +10.0 ps, port skew 44.6 ps |
+| eco_slew_2 | as eco_slew_1 with both slew steps working to 300 ps (not committed) | SIGNOFF PARTIAL, FAIL on `electrical` | 4 pins over at SS, worst 655.7 ps at a new repeater's input; setup +11.4 ps, hold +7.3 ps |
 
 `make -k -j2 signoff FLAT_JOBS=2` took 3 h 20 min to the top's failed sign-off in the first rebuild and 3 h 39 min
 in the third, the partition's sign-off and scan shift running beside the top's flow. Flat timing has not run to
@@ -158,18 +162,20 @@ Closed at this commit:
 
 Open:
 
-- The `cmd` inputs of the north pair take 564.4 ps outside against their rebudgeted 550 ps (flat slack
-  +130.4 ps).
+- The `cmd` inputs of the north pair take 564.4 ps outside against their rebudgeted 550 ps on the closure build
+  (flat slack +130.4 ps). On the third rebuild's top four groups run over: `cmd` 565.9 ps (550), `ld` 560.4 ps
+  (540), `ul_in` 506.5 ps (420) and `ul_out` 751.7 ps (480), all with positive flat slack (release_flat_3).
 - A shorter clock trunk up the spine was tried at the tree stage (runs/hdpc_top_trunk.rst). It cut insertion by
   70 ps but hold cells by only 3%, and it was not taken into the flow.
 - In shift mode OpenSTA passes no clock through a clock gate whose test enable is held at 1, so the flat shift runs
   time only the registers outside gated branches (2,688 of the partition's 3,019 registers have no clock there).
   The sign-off times every register at each level.
 - Release 1.0 is not tagged. Three clean rebuilds each missed one item (see Release rebuild); the third passed the
-  partition's whole sign-off and `--release`, scan shift, and every check of the top but `electrical`. The fix of
-  that miss (a repeater on each net that a hold cell drives past the slew limit, in the second top ECO) has been run
-  only on the third rebuild's database, and a fourth clean rebuild, flat timing on it and `--release` at the top
-  are still to run.
+  partition's whole sign-off and `--release`, scan shift, flat timing, and every check of the top but
+  `electrical`. The second top ECO's repeater on each net that a hold cell drives past the slew limit cut that miss
+  from 15 pins to 2 (324.5 ps against 320, eco_slew_1) but does not close it; a stricter target (eco_slew_2) made a
+  larger miss at one of its own repeaters, not yet understood. A top that passes `electrical`, a fourth clean
+  rebuild, `--release` at the top, the hand-off manifest and the tag remain.
 - The flow does not repeat bit for bit, so each rebuild gives a slightly different layout, and the partition's
   committed views must be refreshed from the rebuild before the top's sign-off. Its margins after the ECO are thin:
   the third rebuild's partition signed off with setup +4.0 ps and hold +0.4 ps, 14.3 and 9.6 ps under the ECO's
