@@ -168,6 +168,13 @@ for {set round 0} {$round < 60} {incr round} {
   # Bypass the cell in the database, as the resizer keeps hold cells next to port buffers and on gated paths.
   set block [ord::get_db_block]
   set inst [$block findInst $best]
+  # A name that the timer gives and the database does not hold (the fourth clean rebuild stopped here on one) is
+  # left alone.
+  if {$inst eq "NULL"} {
+    puts "hold cell $best not found in the database by that name, kept"
+    lappend refused $best
+    continue
+  }
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
   if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]] > 0} {
