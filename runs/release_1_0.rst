@@ -240,6 +240,52 @@ of each group of loads for a larger one (37d7e75). Run again from release_top_4'
 The fix cut the misses from 15 pins to 2 but does not close them, and the margin tried in eco_slew_2 made a new and
 larger miss whose cause was not found in this session; it was not committed. The top's slew therefore stays open.
 
+The slew misses traced to where the hold cells stand
+-----------------------------------------------------
+
+**eco_slew_2's repeater.** The 655.7 ps pin is the input of the ``BUFx6f`` that the repeater step put at the centre
+of the twelve ``slice_id`` pins driven by one ``TIEHIx1`` cell: the pins lie along 620 um of the spine, the tie cell
+sits at the south end, and the repeater stood 413 um from it. The 300 ps target reached that net only because a
+limit set on the design (``set_max_transition 300``) applies to the partitions' pins and the ports, which have no
+limit of their own (a constant ``slice_id`` net reads 1,270 ps at a partition pin, the scan outputs up to 1,842 ps
+at their ports, none of which the sign-off judges), while the library cells' pins keep the Liberty's own 320 ps:
+the target tightened nothing that the sign-off reads.
+
+**The cause of the misses.** Each pin over the limit in release_top_4 and eco_slew_1 sits on a net driven by an
+``HB4xp67`` hold cell in the spine; of eco_slew_2's four, two are on such a net, one is the tie net above, and one
+(321.6 ps) is an inverter's input 155 um from the ``BUFx4f`` that drives it. The resizer's hold repair put each cell about half
+way along the wire that it split, for example ``hold16426`` 57 um from its one load and 57 um from its driver
+``place12062``, and the hold cell, with its slow output edge (about 17 ps per fF at SS), drove the far half. The ECO
+sees a new net without wires, so it read these edges short; the driver's net keeps its name and its extracted
+parasitics, so the ECO read the wire on the driver's side as the whole original wire.
+
+**The fix.** Both top ECOs now move each hold cell that they add to the centre of its loads before legalisation,
+following chains of hold cells over up to four passes. The long wire then stays on the driver ahead of the hold
+cell, which drove it before the repair and was sized for it on the extracted wires, and what the ECO reads matches
+the layout. On release_top_4's routed database, both ECOs run again outside the rebuild (hold_move):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - first ECO
+     - 377 hold buffers, 113 of them moved to their loads (109 in the first pass, 23 in the second); largest
+       legalisation move 2.7 um; estimate +5.2 ps setup, +10.0 ps hold
+   * - second ECO, on the first one's extracted wires
+     - setup +0.2 ps before it (-48.6 ps in release_top_4) and no pin over the slew limit, so neither slew step
+       changed anything; estimate +13.1 ps setup, +10.0 ps hold
+   * - partial sign-off (parasitics, slack, clocks, electrical)
+     - SIGNOFF PARTIAL, all four pass: setup +13.5 ps at SS, hold +10.0 ps at FF, port skew 44.4 ps, clock slew
+       33.9 ps; worst slew 319.6 ps against 320, on a ``BUFx2`` repair buffer that drives 118 um to one load
+
+The worst slew of hold_move passes by 0.4 ps. A margin for the second ECO's sizing step was tried on hold_move's
+first ECO (slew_margin): the driver of each pin over 310 ps, read pin by pin from the timer, sized up (6 drivers
+found, 5 sized). Its partial sign-off failed ``electrical`` with one pin over, ``_22715_/A`` at 335.0 ps, the input of
+an inverter 155 um from the ``BUFx4f`` that drives it, which had stayed under the worst pin in hold_move. That margin
+was not committed; the hold cells' move alone was (the commit after f00e23a), and the worst slew stays a thin
+margin, listed as a weakness.
+
 Memory
 ------
 

@@ -15,7 +15,7 @@ slice_route_1,hdpc_slice,f6b05e9,detailed route,-6.1,,-8.5,0,2,19276,34966,first
 slice_route_2,hdpc_slice,f6b05e9,detailed route,22.0,0,-12.6,0,0,19276,34421,macro gap and M5 straps at 2.7 um; sign-off OPEN (slice_signoff_2): slack and electrical open; drop 0.37%; 146 pins over the slew limit; ECO stopped with DRT-1231
 slice_eco_1,hdpc_slice,f6b05e9,ECO,22.0,0,10.0,,,19276,,stopped: repair_design saw 13 slew nets on wire-load estimates; killed for the sizing step
 slice_eco_2,hdpc_slice,f6b05e9,ECO detailed route,,,,,311,19276,,DRT-1231 at u_lanes/g_pivot[0].pivot_row[628] SI in iteration 2; second detailed_route in the same session stalled at 311 violations
-slice_eco_3,hdpc_slice,f6b05e9,ECO detailed route,22.5,0,9.8,0,0,19276,34943,18 drivers sized and 3 nets split for slew; 513 hold buffers; DRT-1231 net routed again in a fresh session; 0 violations after 5 iterations; sign-off PASS (slice_signoff_4, slice_signoff_5)
+slice_eco_3,hdpc_slice,f6b05e9,ECO detailed route,22.5,0,9.8,0,0,19276,34943,"18 drivers sized and 3 nets split for slew; 513 hold buffers; DRT-1231 net routed again in a fresh session; 0 violations after 5 iterations; sign-off PASS (slice_signoff_4, slice_signoff_5)"
 top_route_4,hdpc_top,f6b05e9,detailed route,5.0,0,9.6,0,0,205077,27786,south strip 43.2 um; HB hold cells (1684 hold buffers); late leaves from +30 ps; partition views from 6_final; timing at global route; 0 router violations after 5 iterations
 top_route_5,hdpc_top,4a7c7f9,detailed route,-47.1,-196.1,-39.4,0,0,205077,32052,fsm_encoding none on cross_kind; scan_out gated by scan_en; grid M7 0.8 and M8/M9 2.0 um; global-route margins setup 60 hold 25 slew 30%; 5919 hold buffers; timing at global route; 0 router violations after 5 iterations
 top_signoff_1,hdpc_top,f6b05e9,sign-off,-102.6,,-26.2,,0,205077,27786,whole run on top_route_4: SIGNOFF FAIL (stale pending rows); open structure crossings macros ir slack clocks electrical levels record
@@ -41,20 +41,20 @@ top_route_8,hdpc_top,5a6812a,detailed route,9.1,0,-5.1,0,0,205077,,top on the re
 top_eco_6,hdpc_top,5a6812a,ECO detailed route,7.6,0,7.6,,0,205077,,first ECO: 13 slew drivers sized and 2 nets split; 2 clock leaves split; two DRT-1231 pins routed again in fresh sessions; extracted figures; one pin left at 324.2 ps of slew against 320
 top_eco_7,hdpc_top,5a6812a,ECO detailed route,24.3,0,10.0,,0,205077,28159,second ECO with slew sizing of the first ECO's leftover (one driver); 38 stream delay cells; estimated figures; 1861 hold cells; a first run without the slew step was stopped before sign-off
 flat_after_1,both,5a6812a,flat timing,23.4,,-9.7,,,205077,,flat timing on top_eco_7 and slice_signoff_6: func setup passes (+23.4 ps); hold at FF -9.7 ps through u_slice_1/ld_* (late partition clock behind an 88 um clock wire); FLAT TIMING FAIL; shift runs stopped for memory
-top_signoff_7,hdpc_top,5a6812a,sign-off,23.4,0,9.9,,0,205077,28159,whole run on top_eco_7 with the rebudgeted partition (slice_signoff_6): SIGNOFF PASS (30 groups, rebuilt views included); hold +9.9 ps at FF in both modes; clock slew 35.1 ps; port skew 38.1 ps; IR 1.90%; 408.2 mW; recorded in runs/signoff.csv
+top_signoff_7,hdpc_top,5a6812a,sign-off,23.4,0,9.9,,0,205077,28159,"whole run on top_eco_7 with the rebudgeted partition (slice_signoff_6): SIGNOFF PASS (30 groups, rebuilt views included); hold +9.9 ps at FF in both modes; clock slew 35.1 ps; port skew 38.1 ps; IR 1.90%; 408.2 mW; recorded in runs/signoff.csv"
 top_eco_8,hdpc_top,5a6812a,ECO detailed route,24.3,0,10.0,,0,205077,,second ECO again from top_eco_6's database with the two partition clock drivers moved to their pins (101.6 and 101.3 um); a first run was killed for memory beside a sign-off and flat timing; estimated figures
-flat_after_2,both,5a6812a,flat timing,23.6,,8.0,,,205077,,flat timing on top_eco_8 and slice_signoff_6: func SS and FF pass (hold +8.0 ps at FF, least group +10.1 ps); legs within the new maxima but u_slice_6/7 cmd at 564.4 ps against 550
+flat_after_2,both,5a6812a,flat timing,23.6,,8.0,,,205077,,"flat timing on top_eco_8 and slice_signoff_6: func SS and FF pass (hold +8.0 ps at FF, least group +10.1 ps); legs within the new maxima but u_slice_6/7 cmd at 564.4 ps against 550"
 flat_after_3,both,5a6812a,flat timing,23.6,,8.0,,,205077,,flat timing shift runs on top_eco_8 complete the set: FLAT TIMING PASS in all four runs (shift setup +234.0 ps at SS; hold +8.0 ps at FF)
 top_signoff_8,hdpc_top,5a6812a,sign-off,23.6,0,10.0,,0,205077,28159,whole run on top_eco_8 (clock drivers moved to u_slice_1 and u_slice_7): SIGNOFF PASS; hold +10.0 ps at FF in both modes; scan shift passes all eleven chains on its netlist; recorded in runs/signoff.csv
 release_probe_slice,hdpc_slice,4a7c7f9,sign-off,9.6,0,7.3,,0,19276,35342,signoff run --release on slice_signoff_6's database before the rebuild: SIGNOFF PASS
 release_probe_top,hdpc_top,5a6812a,sign-off,23.6,0,10.0,,0,205077,28159,signoff run --release on top_eco_8 with the views then committed: SIGNOFF PASS in 5354 s at -j 6
-release_slice_1,hdpc_slice,4a7c7f9,ECO detailed route,26.2,0,10.0,,0,19276,35632,clean rebuild of commit 881c462 (make -k -j2 signoff): global route -90.3 ps before repair; detailed placement mirrored 9454 instances against 9453 before, so the layout differs from slice_signoff_6; estimated figures
+release_slice_1,hdpc_slice,4a7c7f9,ECO detailed route,26.2,0,10.0,,0,19276,35632,"clean rebuild of commit 881c462 (make -k -j2 signoff): global route -90.3 ps before repair; detailed placement mirrored 9454 instances against 9453 before, so the layout differs from slice_signoff_6; estimated figures"
 release_slice_signoff,hdpc_slice,4a7c7f9,sign-off,19.0,0,9.5,0,0,19276,35632,whole run in the rebuild: SIGNOFF PASS; IR 0.374%; 49.3 mW; view insertion 317.1/236.3/191.0 ps; recorded in runs/signoff.csv
 release_slice_release,hdpc_slice,4a7c7f9,sign-off,19.0,0,9.5,0,0,19276,35632,signoff run --release on release_slice_1 with the lock compared: SIGNOFF PASS
 release_top_1,hdpc_top,5a6812a,ECO detailed route,12.7,0,10.0,,0,205077,,top of the clean rebuild on release_slice_1's views: global route +1.5 ps after repair; no partition clock driver moved; estimated figures
 release_top_signoff,hdpc_top,5a6812a,sign-off,8.7,0,10.0,,0,205077,27938,whole run on release_top_1: SIGNOFF FAIL on clocks only (port skew 51.1 ps at SS against 50 on two load-chain registers); IR 1.91%; 409.0 mW
 release_scan,both,5a6812a,scan shift,,,,,,,,scan shift in the rebuild: partition 8 chains and top 11 chains (release_top_1's netlist) pass; 27 s and 3463 s
-release_top_2,hdpc_top,5a6812a,sign-off,-49.8,,10.0,,,205077,,second ECO with the port skew step ahead of hold repair: clocks passes; setup -49.8 ps at SS from m_axis_tready through a new HB4xp67 on a 36-load net; its whole sign-off also failed routing's rule check, whose openroad was killed (-9) for memory while the next ECO's detailed route ran beside it
+release_top_2,hdpc_top,5a6812a,sign-off,-49.8,,10.0,,,205077,,"second ECO with the port skew step ahead of hold repair: clocks passes; setup -49.8 ps at SS from m_axis_tready through a new HB4xp67 on a 36-load net; its whole sign-off also failed routing's rule check, whose openroad was killed (-9) for memory while the next ECO's detailed route ran beside it"
 release_top_3,hdpc_top,5a6812a,sign-off,8.7,,10.0,,,205077,,second ECO with the port skew step after hold repair (4 clock buffers; 1 and 57 delay cells as in release_top_1); partial sign-off (parasitics slack clocks electrical) passes: port skew 33.7 ps; worst slew 319.8 ps; the rest not run
 release_slice_2,hdpc_slice,4a7c7f9,sign-off,-3.3,-3.3,7.6,0,0,19276,35264,second clean rebuild (commit dced7e6; make -k -j2 signoff) built the partition in 78 min; ECO estimate +5.7 ps setup; whole run SIGNOFF FAIL on slack only: ul_hold to an SRAM ce_in at SS (1 of 7260 endpoints); IR 0.374%; 49.2 mW; the rebuild was stopped in the top's detailed route
 eco_margin_15,hdpc_slice,4a7c7f9,sign-off,9.3,0,7.6,0,0,19276,,release_slice_2's routed database through the ECO with a 15 ps setup margin in setup and hold repair (2 endpoints swapped in Vt; 138 hold buffers as before): estimate +17.0 ps; partial sign-off (parasitics slack electrical clocks) passes
@@ -62,9 +62,11 @@ ci_three_jobs,both,4a7c7f9,CI,,,,,,,,.ci/run with make -j3 --output-sync=target 
 release_slice_3,hdpc_slice,4a7c7f9,ECO detailed route,18.3,0,10.0,,0,19276,35840,third clean rebuild (commit 593230d; make -k -j2 signoff) built the partition in 67 min: global route -143.8 ps before the ECO; 5 hold cells taken off setup-failing paths; no setup repair needed at a 15 ps margin; 229 hold buffers; the ECO's detailed route stopped once on a pin without access (DRT-1231) and ran again; estimated figures
 release_slice_3_signoff,hdpc_slice,4a7c7f9,sign-off,4.0,0,0.4,0,0,19276,35840,whole run in the third rebuild: SIGNOFF PASS; setup at SS on ul_hold to an SRAM ce_in; hold at FF on u_load staging[36] to an SRAM wd_in; IR 0.374%; 49.3 mW; view insertion 320.1/239.2/193.7 ps; recorded in runs/signoff.csv
 release_slice_3_release,hdpc_slice,4a7c7f9,sign-off,4.0,0,0.4,0,0,19276,35840,signoff run --release on release_slice_3 with the lock compared: SIGNOFF PASS (record within its tolerance; 1158 s at -j 4)
-release_top_4,hdpc_top,5a6812a,ECO detailed route,13.2,0,10.0,,0,205077,,top of the third clean rebuild (commit 593230d) on release_slice_3's views, built in 89 min: global route -49.4 ps after repair; first ECO estimate +5.2 ps and -58.6 ps on its extracted wires; second ECO buffered 1 port register's clock and padded 5 endpoints; estimated figures
+release_top_4,hdpc_top,5a6812a,ECO detailed route,13.2,0,10.0,,0,205077,,"top of the third clean rebuild (commit 593230d) on release_slice_3's views, built in 89 min: global route -49.4 ps after repair; first ECO estimate +5.2 ps and -58.6 ps on its extracted wires; second ECO buffered 1 port register's clock and padded 5 endpoints; estimated figures"
 release_top_4_signoff,hdpc_top,5a6812a,sign-off,13.3,0,10.0,,0,205077,28735,whole run on release_top_4: SIGNOFF FAIL on electrical only (15 pins over the slew limit at SS behind HB4xp67 hold cells of the first ECO; worst 378.9 ps against 320); port skew 44.6 ps; IR 1.91%; 409.3 mW
 release_scan_3,both,5a6812a,scan shift,,,,,,,,scan shift in the third rebuild: all 11 top chains on release_top_4's netlist pass (3327 s); partition chains pass
 release_flat_3,both,5a6812a,flat timing,13.3,,0.4,,,,,flat timing of release_top_4 with release_slice_3 in all eight copies: FLAT TIMING PASS in both modes (setup +13.3 ps at SS; hold +14.2 ps at SS and +0.4 ps at FF inside the partition on staging to an SRAM wd_in; least partition pin group +11.6 ps hold at FF); stopped inside make for memory and run one run at a time (flat-run-X then flat-summary); legs over budget: cmd 565.9 (550) ld 560.4 (540) ul_in 506.5 (420) ul_out 751.7 (480)
-eco_slew_1,hdpc_top,5a6812a,sign-off,12.1,0,10.0,,,205077,,release_top_4's first-ECO database through the second ECO of 37d7e75 (a repeater on each of the 10 nets over 320 ps behind hold cells): partial sign-off (parasitics slack clocks electrical) fails electrical with 2 pins over at SS (hold16400/Y 323.7 ps and its load 324.5 ps, a net the ECO had not read over 320); port skew 44.6 ps
-eco_slew_2,hdpc_top,5a6812a,sign-off,11.4,0,7.3,,,205077,,as eco_slew_1 with both slew steps working to 300 ps (66 drivers sized up, 54 nets given repeaters): electrical fails with 4 pins over at SS, the worst 655.7 ps at the input of one of the new repeaters; not investigated for want of time and not committed
+eco_slew_1,hdpc_top,5a6812a,sign-off,12.1,0,10.0,,,205077,,"release_top_4's first-ECO database through the second ECO of 37d7e75 (a repeater on each of the 10 nets over 320 ps behind hold cells): partial sign-off (parasitics slack clocks electrical) fails electrical with 2 pins over at SS (hold16400/Y 323.7 ps and its load 324.5 ps, a net the ECO had not read over 320); port skew 44.6 ps"
+eco_slew_2,hdpc_top,5a6812a,sign-off,11.4,0,7.3,,,205077,,"as eco_slew_1 with both slew steps working to 300 ps (66 drivers sized up, 54 nets given repeaters): electrical fails with 4 pins over at SS, the worst 655.7 ps at the input of one of the new repeaters; not committed; found later: that repeater stood at the centre of a tie cell's twelve slice_id loads 413 um from the tie cell; a net reached only because the design limit applies to partition pins and ports while library pins keep their Liberty limit"
+hold_move,hdpc_top,5a6812a,sign-off,13.5,0,10.0,,,205077,,release_top_4's routed database through both ECOs with each new hold cell moved to the centre of its loads (first ECO: 113 of 377 moved): before the second ECO setup +0.2 ps (-48.6 in release_top_4) and no pin over the slew limit; partial sign-off (parasitics slack clocks electrical) passes: setup +13.5 ps at SS; hold +10.0 ps at FF; port skew 44.4 ps; clock slew 33.9 ps; worst slew 319.6 ps against 320 on a BUFx2 driving 118 um
+slew_margin,hdpc_top,5a6812a,sign-off,13.5,0,10.0,,,205077,,hold_move's first ECO through a second ECO whose sizing step also sized up the driver of each pin over 310 ps (6 found; 5 sized): partial sign-off fails electrical with _22715_/A at 335.0 ps (an inverter 155 um from its BUFx4f driver); not committed

@@ -299,6 +299,49 @@ proc pad_hold_endpoints {hold_margin} {
   return $padded
 }
 
+# Move each hold cell that this ECO added to the centre of its loads. The resizer puts a hold cell part way along
+# the wire that it splits, and legalisation in the crowded spine can take it further: on the third clean rebuild
+# (release_top_4) HB4xp67 cells drove up to 63 um of wire to their one load, and sign-off read 15 pins over the
+# 320 ps slew limit at SS, the worst 378.9 ps. Beside its loads, a hold cell drives almost no wire, and the long
+# wire stays on the net of the driver ahead of it, which drove that wire before the repair, was sized for it on the
+# extracted wires, and keeps the net's name and so its extracted parasitics in this session. Hold cells in a chain
+# follow their loads over the passes. A net that leaves through a port keeps its cell where it is.
+proc hold_cells_to_loads {masters {min_distance 5}} {
+  set block [ord::get_db_block]
+  set moved [dict create]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {[dict exists $masters [$inst getName]] || ![string match HB* [[$inst getMaster] getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+      set sum_x 0
+      set sum_y 0
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+        incr loads
+      }
+      if {$loads == 0} continue
+      set x [expr {$sum_x / $loads}]
+      set y [expr {$sum_y / $loads}]
+      lassign [[$inst findITerm Y] getAvgXY] found out_x out_y
+      if {[ord::dbu_to_microns [expr {abs($x - $out_x) + abs($y - $out_y)}]] <= $min_distance} continue
+      lassign [$inst getLocation] inst_x inst_y
+      $inst setLocation [expr {$inst_x + $x - $out_x}] [expr {$inst_y + $y - $out_y}]
+      $inst setPlacementStatus PLACED
+      dict set moved [$inst getName] 1
+      incr changed
+    }
+    puts "hold cells to their loads, pass $pass: $changed moved"
+    if {$changed == 0} break
+  }
+  return [dict size $moved]
+}
+
 remove_fillers
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
@@ -318,6 +361,7 @@ shorten_hold_cells 10
 unset_dont_use [get_lib_cells HB*_ASAP7*]
 repair_timing -hold -hold_margin 10
 pad_hold_endpoints 10
+puts "hold cells moved to their loads: [hold_cells_to_loads $masters]"
 
 # legalise only new and resized cells
 set locked {}
