@@ -369,11 +369,13 @@ modes, with setup +23.6 ps at SS, hold +8.0 ps at FF, and the least partition pi
 ``ul`` pins of ``u_slice_5``). It matters if you build your own top around the partition with its constraint set:
 the ``cmd`` budget of 550 ps then promises more than this top gives the north pair.
 
-The release itself is open too (``release_rebuild``). Three clean rebuilds each missed one item, since the flow
-does not repeat bit for bit: the first the top's clock port skew, the second the partition's setup by 3.3 ps, the
-third the top's slew limit on ten nets behind hold cells (worst 378.9 ps against 320). The third rebuild's partition,
-which this guide describes, passed its whole sign-off and ``signoff run --release``. The second top ECO's repeater
-on such nets cut the third miss to 2 pins at 324.5 ps on that rebuild's database, and does not close it.
+The release itself is open too (``release_rebuild``). Four clean rebuilds each missed, since the flow does not
+repeat bit for bit: the first the top's clock port skew, the second the partition's setup by 3.3 ps, the third the
+top's slew limit on ten nets behind hold cells (worst 378.9 ps against 320), the fourth the partition's clock slew on
+one leaf (86.7 ps at TT against 60) and its slew by 3 ps. The flow now moves each new hold cell at the top to its
+loads and builds the partition's tree from smaller leaves; each fix has been seen to pass on one layout, not yet in
+one clean rebuild. The third rebuild's partition, which this guide describes, passed its whole sign-off and
+``signoff run --release``.
 
 Other weaknesses that you should know:
 
@@ -385,6 +387,11 @@ Other weaknesses that you should know:
   ones as well.
 * The partition's timing margins are thin: setup +4.0 ps at SS and hold +0.4 ps at FF in release_slice_3_signoff,
   both on paths to the symbol SRAMs, whose views are typical only.
+* The slew limit is met with little to spare at the top: the worst pin read 319.6 ps and 315.1 ps against 320 in the
+  two tops built with the hold cells' move (hold_move, release_top_5).
+* Nets that the sign-off does not judge carry slow edges: the constant ``slice_id`` straps, one tie cell for up to
+  twelve partition pins along the spine, read up to 1,270 ps at a partition pin, and the scan outputs up to 1,842 ps
+  at their ports with the SDC's load (hold_move, at SS).
 * The stream inputs carry hold cells, because a minimum input delay of 0 counts from the early clock arrival at the
   reference register. Hold at FF is met by 10.0 ps on the whole block, and a far end that launches stream data earlier
   than the budget assumes uses that margin first.

@@ -286,10 +286,113 @@ an inverter 155 um from the ``BUFx4f`` that drives it, which had stayed under th
 was not committed; the hold cells' move alone was (the commit after f00e23a), and the worst slew stays a thin
 margin, listed as a weakness.
 
+Fourth rebuild: the partition misses clock slew and slew (release_slice_4)
+--------------------------------------------------------------------------
+
+A fourth fresh clone, of commit c4eb559, got an empty build folder, and ``make -k -j2 signoff FLAT_JOBS=2`` started
+at 18:30:24 UTC. The partition's flow reached its routed database (6_final) in 71 min, 77 ps further from setup
+closure than the third rebuild's (global route -197.7 ps after repair, -211.5 ps on the extracted wires, against
+-120.1 and -143.8).
+
+**The ECO stopped.** Its step that takes hold cells off setup-failing paths bypassed two cells and then met a name
+that the timer gave and the database did not hold (``invalid command name "NULL"``); the names that failed so,
+``g_bank[1].g_half[0].u_ram/hold11492`` and six more, carry the bracketed generate names. The step now keeps such a
+cell (f00e23a). The clone was fast-forwarded to f00e23a and make started again in the same build folder at
+19:47:57 UTC; by the stage digests only the partition's ECO and what follows it ran again.
+
+**The partition's sign-off (release_slice_4_signoff, ``--record``)** failed two checks; every other check passed
+(setup +2.2 ps at SS, hold +7.7 ps at FF, IR 0.374%, 49.8 mW, DRC and LVS clean):
+
+.. code-block:: text
+
+   FAIL  electrical   9 of 13 items passed
+           fail slew/func/SS: 2 pins over; worst _2183_/A 0.323 ns (at most 0.32), _2754_/A 0.3229 ns
+           fail slew/func/FF: 13 pins over; worst u_lanes/_09446_/A1 0.3213 ns (at most 0.32)
+   FAIL  clocks       8 of 10 items passed
+           fail slew/func/TT: 86.745 ps (at most 60), u_lanes/symbol_data[51]$_DFF_P_/CLK; 4 of 3019 pins over
+
+- The SS pins are two loads of ``place1582``, a ``BUFx2`` 56 um from its four loads. The FF pins are 13 of the 35
+  loads of ``u_lanes/load_slew12048``, a ``BUFx16f_ASAP7_75t_R``, 38 um away; at FF that cell's edge reads slower
+  than at SS. The ECO's slew report, to the limit itself, had listed neither net.
+- The clock pins sit on one leaf of the gated symbol clock, ``clknet_leaf_24_u_lanes/symbol_clk``: a ``BUFx12f``
+  drives 19 registers spread over 44 um in y, and stands 30 um from the farthest. The three rebuilds before met the
+  60 ps limit.
+- The ECO estimated +16.3 ps of setup and the sign-off read +2.2 ps, a gap of 14.1 ps (7.2, 9.0 and 14.3 ps in
+  the rebuilds before).
+
+**Two fixes tried on that partition's routed database, neither committed** (slice_eco_fix): the ECO split each
+clock leaf with a register pin over 60 ps at SS, as the top's ECO does (five leaves, among them two SRAM clock
+delay nets), and sized up the driver of each pin over 310 ps at either corner (24 drivers). Its partial sign-off
+failed three checks: clock slew 63.1 ps at TT on the same registers, one pin at 322.4 ps (``_4384_/A2``, another
+net), and hold -15.1 ps at FF into ``u_lanes/symbol_data[51]`` on the split leaf, whose new buffer the ECO timed
+without wires. A leaf split after routing does not serve the partition; the tree itself has to leave such a leaf
+out.
+
+**The top on that partition (release_top_5).** The top's flow ran on release_slice_4's views with the hold cells'
+move (b651fc5; the clone was fast-forwarded to it before the top's first ECO began). Global route read -23.9 ps after
+repair. The first ECO moved 57 new hold cells to their loads; its detailed route stopped twice on pins without
+access (DRT-1231) and ran again. On its extracted wires the second ECO read setup +8.7 ps, hold +10.0 ps and no pin
+over the slew limit, so its slew steps changed nothing; its port skew step buffered 19 registers and left one late,
+and it estimated +18.0 ps setup and +10.0 ps hold. The second ECO was killed once for memory, by a partition
+experiment that ran beside it (a stopped experiment had left a second make running in its folder), and ran again
+alone with ``make hdpc_top-gds hdpc_top-spef`` in the same build. Since the partition failed, make did not start
+the top's sign-off, scan shift or flat timing; the top's whole sign-off was run by hand without ``--record``
+(release_top_5_signoff):
+
+.. code-block:: text
+
+   SIGNOFF FAIL hdpc_top (not signed off): 29 passed; failed: rebuilt, levels; not applicable: frozen, antenna, faults
+
+``rebuilt`` failed because the committed partition views are release_slice_3's and this top read
+release_slice_4's, which were not committed since that partition failed; ``levels`` failed because the partition's
+own sign-off failed. Every other check passed, ``electrical`` among them: worst slew 315.1 ps against 320 at SS,
+setup +18.0 ps at SS, hold +6.7 ps at FF, port skew 45.0 ps, clock slew 35.3 ps, IR 1.93%, 412.7 mW, DRC, LVS and
+routing clean, wall time 68 min on six threads. The hold cells' move thus held on a whole rebuilt top.
+
+**The fix for the partition's leaf (cts_cluster).** A leaf split after routing does not serve, so the tree now
+builds leaves of at most ten registers within 30 um (``-sink_clustering_size 10 -sink_clustering_max_diameter
+30``); the builder's own choice had been clusters of 10 or 30 within 50 um. A whole partition flow with it, from an
+empty build in a fresh clone of b651fc5 (65 min), read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cts_cluster
+     - release_slice_4
+   * - global route, setup after repair
+     - -3.3 ps
+     - -197.7 ps
+   * - clock buffers created by the tree builder
+     - 764
+     - 518
+   * - hold buffers in the ECO
+     - 918
+     - 331
+   * - ECO estimate, setup
+     - +15.2 ps
+     - +16.3 ps
+   * - sign-off setup at SS, hold at FF
+     - +12.8 ps, +8.4 ps
+     - +2.2 ps, +7.7 ps
+   * - clock slew at TT, clock skew
+     - 40.8 ps, 69.5 ps
+     - 86.7 ps, 111.5 ps
+   * - worst slew
+     - 301.0 ps
+     - 323.0 ps
+   * - view insertion at SS
+     - 328.7 ps
+     - 326.3 ps
+
+cts_cluster's sign-off was partial (parasitics, slack, clocks and electrical, all four passing); the rest of the
+whole sign-off and the top on its views have not run. The change is committed; the next clean rebuild carries it.
+
 Memory
 ------
 
 Memory bounded what could run side by side: a top sign-off holds about 12 GB, a flat run 8 GB, the top's scan
 shift build about 18 GB and a top detailed route 25 GB, on a machine of 47 GB. One overlap too many cost
-release_top_2's routing check.
+release_top_2's routing check. Another cost release_top_5's second ECO once: its detailed route (26 GB) met two partition
+flows that ran by mistake side by side.
 

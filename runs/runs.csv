@@ -70,3 +70,9 @@ eco_slew_1,hdpc_top,5a6812a,sign-off,12.1,0,10.0,,,205077,,"release_top_4's firs
 eco_slew_2,hdpc_top,5a6812a,sign-off,11.4,0,7.3,,,205077,,"as eco_slew_1 with both slew steps working to 300 ps (66 drivers sized up, 54 nets given repeaters): electrical fails with 4 pins over at SS, the worst 655.7 ps at the input of one of the new repeaters; not committed; found later: that repeater stood at the centre of a tie cell's twelve slice_id loads 413 um from the tie cell; a net reached only because the design limit applies to partition pins and ports while library pins keep their Liberty limit"
 hold_move,hdpc_top,5a6812a,sign-off,13.5,0,10.0,,,205077,,release_top_4's routed database through both ECOs with each new hold cell moved to the centre of its loads (first ECO: 113 of 377 moved): before the second ECO setup +0.2 ps (-48.6 in release_top_4) and no pin over the slew limit; partial sign-off (parasitics slack clocks electrical) passes: setup +13.5 ps at SS; hold +10.0 ps at FF; port skew 44.4 ps; clock slew 33.9 ps; worst slew 319.6 ps against 320 on a BUFx2 driving 118 um
 slew_margin,hdpc_top,5a6812a,sign-off,13.5,0,10.0,,,205077,,hold_move's first ECO through a second ECO whose sizing step also sized up the driver of each pin over 310 ps (6 found; 5 sized): partial sign-off fails electrical with _22715_/A at 335.0 ps (an inverter 155 um from its BUFx4f driver); not committed
+release_slice_4,hdpc_slice,5a6812a,route,-211.5,,,,,19917,,fourth clean rebuild (clone of c4eb559 with an empty build): partition flow to 6_final in 71 min (global route -197.7 ps after repair); its ECO stopped on a hold cell name the database did not hold; fixed in f00e23a and make run again in the same build from the ECO: ECO estimate +16.3 ps setup and +10.0 ps hold; 331 hold buffers; view insertion 326.3 ps at SS
+release_slice_4_signoff,hdpc_slice,5a6812a,sign-off,2.2,0,7.7,,0,19917,37190,whole sign-off of release_slice_4 (--record): SIGNOFF FAIL on clocks (86.7 ps at TT on 4 registers of one u_lanes symbol_clk leaf against 60) and electrical (2 pins at 323.0 ps at SS behind a BUFx2; 13 pins at 321.3 ps at FF behind a BUFx16f_R); every other check passed: IR 0.374%; 49.8 mW
+slice_eco_fix,hdpc_slice,5a6812a,sign-off,19.8,,-15.1,,,19917,,release_slice_4's routed database through an ECO that also split each clock leaf with a register pin over 60 ps at SS (5 leaves) and sized up the driver of each pin over 310 ps (24 drivers): partial sign-off fails clocks (63.1 ps at TT) and electrical (1 pin at 322.4 ps) and slack (hold -15.1 ps at FF on the split leaf); not committed
+cts_cluster,hdpc_slice,5a6812a,sign-off,12.8,,8.4,,,19917,,whole partition flow from an empty build (b651fc5) with leaves of at most 10 registers within 30 um (-sink_clustering_size 10 -sink_clustering_max_diameter 30) in 65 min: global route -3.3 ps after repair (-197.7 in release_slice_4); 764 clock buffers made against 518; 918 hold buffers against 331; ECO estimate +15.2 ps; partial sign-off (parasitics slack clocks electrical) passes: setup +12.8 ps at SS; hold +8.4 ps at FF; clock slew 40.8 ps; clock skew 69.5 ps; port skew 25.0 ps; worst slew 301.0 ps; view insertion 328.7 ps at SS
+release_top_5,hdpc_top,5a6812a,route,18.0,0,10.0,,,205077,28568,fourth clean rebuild's top on release_slice_4's views with b651fc5 (clone fast-forwarded before the first ECO): global route -23.9 ps after repair; first ECO moved 57 new hold cells to their loads and its detailed route ran three times (DRT-1231 twice); second ECO read +8.7 ps setup and no slew violator on the first one's wires; port skew step buffered 19 registers; second ECO killed once for memory and run again alone; estimate +18.0 ps setup and +10.0 ps hold
+release_top_5_signoff,hdpc_top,5a6812a,sign-off,18.0,0,6.7,,0,205077,28568,whole sign-off of release_top_5 by hand without --record (68 min on 6 threads): SIGNOFF FAIL on rebuilt (committed views are release_slice_3's) and levels (the partition failed) only; electrical passes with worst slew 315.1 ps; port skew 45.0 ps; clock slew 35.3 ps; IR 1.93%; 412.7 mW; DRC LVS and routing clean

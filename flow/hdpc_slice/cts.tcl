@@ -11,9 +11,13 @@ set_dont_use $slice_dont_use
 set_wire_rc -clock -layer M5
 
 # One tree from the clock pin at mid-edge, through the clock gates of the RTL wrappers, in strong LVT buffers.
+# Leaves of at most ten registers within 30 um: with the builder's own choice (clusters of 10 or 30 within 50 um),
+# the fourth clean rebuild (release_slice_4) had a BUFx12f leaf of 19 symbol registers over 44 um that the sign-off
+# read at 86.7 ps of clock slew at TT against 60. A whole partition flow with these leaves read 40.8 ps, clock skew 69.5
+# against 111.5 ps, and more setup and hold after the ECO (cts_cluster), for 918 hold buffers against 331.
 repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 30 -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement

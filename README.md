@@ -25,18 +25,21 @@ foot of the spine, and the bottom of pair 0 on either side.*
 
 **Status: both levels signed off on the closure builds; release 1.0 not yet tagged.** The release asks for one
 clean rebuild (`make -k -j2 signoff FLAT_JOBS=2` from an empty build/) that passes at both levels, then
-`signoff run --release` at both. Three such rebuilds have run (runs/release_1_0.rst), and each missed one item,
-because the flow does not repeat bit for bit and each layout lands a little differently: the first missed the top's
-clock port skew (51.1 ps against 50), fixed in the top's second ECO (91da942); the second missed the partition's
-setup by 3.3 ps, fixed by a 15 ps setup margin in the partition's ECO (593230d); the third (commit 593230d) passed
-the partition's whole sign-off and its `--release` run (setup +4.0 ps, hold +0.4 ps), scan shift through every
-chain and flat timing, and its top passed every check but `electrical`, where ten nets from hold cells of the first ECO read up to
-378.9 ps of slew against 320. The second ECO now puts a repeater on such nets, which on that database cut the
-misses to 2 pins at 324.5 ps but does not close them (eco_slew_1, see Release rebuild). The partition's
-port budgets were rebudgeted once from flat timing (runs/rebudget.rst). The RTL is frozen at commit 4a7c7f9, with
-the top's scan ports widened after it at 5a6812a (runs/rtl_freeze.rst). Each figure below names the run that made
-it; the Release rebuild table gives the rebuilds', and the targets table the closure builds'. Figures at the top
-rest on the partition's views, and every figure that touches the SRAMs rests on their typical-only models.
+`signoff run --release` at both. Four such rebuilds have run (runs/release_1_0.rst), and each missed, because the
+flow does not repeat bit for bit and each layout lands a little differently: the first missed the top's clock
+port skew (51.1 ps against 50), fixed in the top's second ECO (91da942); the second missed the partition's setup by
+3.3 ps, fixed by a 15 ps setup margin in the partition's ECO (593230d); the third passed the partition's whole
+sign-off and `--release`, scan shift and flat timing, and its top failed only `electrical`, on nets driven by hold
+cells that the resizer had put half way along long wires. Both top ECOs now move each hold cell they add to the
+centre of its loads (b651fc5), which on that database closed the top's slew (hold_move). The fourth rebuild's
+partition (release_slice_4) failed its sign-off on clock slew (86.7 ps at TT against 60 on one leaf) and on slew
+(323.0 ps against 320), which the three before had met; its top, built on that partition with the hold cells'
+move, passed every check of its sign-off but the two that follow from the partition (release_top_5). The
+partition's tree now builds smaller leaves (cts_cluster). The partition's port budgets were rebudgeted once from flat timing
+(runs/rebudget.rst). The RTL is frozen at commit 4a7c7f9, with the top's scan ports widened after it at 5a6812a
+(runs/rtl_freeze.rst). Each figure below names the run that made it; the Release rebuild table gives the
+rebuilds', and the targets table the closure builds'. Figures at the top rest on the partition's views, and every
+figure that touches the SRAMs rests on their typical-only models.
 
 ## Release rebuild
 
@@ -61,7 +64,14 @@ empty build/:
 | release_scan_3 | scan shift of the third rebuild | SCAN SHIFT PASS | all eleven top chains on release_top_4's netlist (3,327 s) |
 | release_flat_3 | flat timing of the third rebuild, both netlists and SPEFs | FLAT TIMING PASS in both modes at SS and FF | setup +13.3 ps at SS; hold +0.4 ps at FF inside the partition; least partition pin group +11.6 ps |
 | eco_slew_1 | release_top_4's first ECO through the second ECO of 37d7e75, outside the rebuild | SIGNOFF PARTIAL, FAIL on `electrical` | 2 pins over at SS (worst 324.5 ps against 320); setup +12.1 ps, hold +10.0 ps, port skew 44.6 ps |
-| eco_slew_2 | as eco_slew_1 with both slew steps working to 300 ps (not committed) | SIGNOFF PARTIAL, FAIL on `electrical` | 4 pins over at SS, worst 655.7 ps at a new repeater's input; setup +11.4 ps, hold +7.3 ps |
+| eco_slew_2 | as eco_slew_1 with both slew steps working to 300 ps (not committed) | SIGNOFF PARTIAL, FAIL on `electrical` | 4 pins over at SS, worst 655.7 ps at a repeater that stood 413 um from the tie cell driving its net; setup +11.4 ps, hold +7.3 ps |
+| hold_move | release_top_4's routed database through both ECOs with each new hold cell moved to the centre of its loads (b651fc5) | SIGNOFF PARTIAL: parasitics, slack, clocks and electrical pass | setup +13.5 ps at SS, hold +10.0 ps at FF, port skew 44.4 ps; worst slew 319.6 ps against 320 |
+| slew_margin | as hold_move, with the second ECO also sizing up the driver of each pin over 310 ps (not committed) | SIGNOFF PARTIAL, FAIL on `electrical` | 1 pin at 335.0 ps, an inverter 155 um from its driver; setup +13.5 ps, hold +10.0 ps |
+| release_slice_4 | fourth rebuild (commit c4eb559): partition flow; its ECO stopped on a hold cell name, fixed in f00e23a and run again in the same build | built | global route -197.7 ps after repair; ECO estimate +16.3 ps setup, +10.0 ps hold |
+| release_slice_4_signoff | whole sign-off of release_slice_4 (`--record`) | SIGNOFF FAIL on `clocks` and `electrical` | clock slew 86.7 ps at TT on 4 registers of one leaf (60); 2 pins at 323.0 ps at SS and 13 at 321.3 ps at FF (320); setup +2.2 ps, hold +7.7 ps, IR 0.374%, 49.8 mW |
+| slice_eco_fix | release_slice_4's routed database through an ECO that split slow clock leaves and sized drivers to 310 ps (not committed) | SIGNOFF PARTIAL, FAIL on `clocks`, `electrical` and `slack` | clock slew 63.1 ps; 1 pin at 322.4 ps; hold -15.1 ps at FF on the split leaf |
+| release_top_5 | fourth rebuild: top flow on release_slice_4's views with the hold cells' move (b651fc5), and its whole sign-off without `--record` | SIGNOFF FAIL on `rebuilt` and `levels` only | the committed views are release_slice_3's and the partition failed; every other check passes: worst slew 315.1 ps against 320, setup +18.0 ps at SS, hold +6.7 ps at FF, port skew 45.0 ps, clock slew 35.3 ps, IR 1.93%, 412.7 mW |
+| cts_cluster | whole partition flow (b651fc5) with leaves of at most 10 registers within 30 um | SIGNOFF PARTIAL: parasitics, slack, clocks and electrical pass | clock slew 40.8 ps, clock skew 69.5 ps, setup +12.8 ps, hold +8.4 ps, worst slew 301.0 ps; 918 hold buffers against 331 |
 
 `make -k -j2 signoff FLAT_JOBS=2` took 3 h 20 min to the top's failed sign-off in the first rebuild and 3 h 39 min
 in the third, the partition's sign-off and scan shift running beside the top's flow. Flat timing has not run to
@@ -170,16 +180,17 @@ Open:
 - In shift mode OpenSTA passes no clock through a clock gate whose test enable is held at 1, so the flat shift runs
   time only the registers outside gated branches (2,688 of the partition's 3,019 registers have no clock there).
   The sign-off times every register at each level.
-- Release 1.0 is not tagged. Three clean rebuilds each missed one item (see Release rebuild); the third passed the
-  partition's whole sign-off and `--release`, scan shift, flat timing, and every check of the top but
-  `electrical`. The second top ECO's repeater on each net that a hold cell drives past the slew limit cut that miss
-  from 15 pins to 2 (324.5 ps against 320, eco_slew_1) but does not close it; a stricter target (eco_slew_2) made a
-  larger miss at one of its own repeaters, not yet understood. A top that passes `electrical`, a fourth clean
-  rebuild, `--release` at the top, the hand-off manifest and the tag remain.
+- Release 1.0 is not tagged. Four clean rebuilds each missed (see Release rebuild). The top's slew miss of the
+  third is fixed by moving each new hold cell to its loads (hold_move on that rebuild's database, and on the fourth rebuild's whole top, release_top_5, whose sign-off passed every check but the two that follow from its partition). The
+  fourth rebuild's partition missed clock slew on one leaf of the gated symbol clock (86.7 ps at TT against 60) and
+  slew by 3 ps at two pins; splitting the leaf after routing made hold fail (slice_eco_fix), so the fix belongs in
+  the tree: leaves of at most ten registers within 30 um (committed after cts_cluster, whose partial sign-off passed
+  with clock slew 40.8 ps). A clean rebuild that passes at both
+  levels, `--release` at both, the hand-off manifest and the tag remain.
 - The flow does not repeat bit for bit, so each rebuild gives a slightly different layout, and the partition's
   committed views must be refreshed from the rebuild before the top's sign-off. Its margins after the ECO are thin:
   the third rebuild's partition signed off with setup +4.0 ps and hold +0.4 ps, 14.3 and 9.6 ps under the ECO's
-  estimate.
+  estimate, and the fourth's read setup +2.2 ps, 14.1 ps under. The top's worst slew passed by 0.4 ps in hold_move.
 - CI (`.ci/run` in a clean clone with an empty HOME) ran the test command one target at a time and took 1,335 s
   at commit 23b352f, over the 20-minute aim. With three jobs it passed in 968 s on a clone of commit dced7e6, on a
   machine that was also running the release rebuild.
