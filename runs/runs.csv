@@ -76,3 +76,4 @@ slice_eco_fix,hdpc_slice,5a6812a,sign-off,19.8,,-15.1,,,19917,,release_slice_4's
 cts_cluster,hdpc_slice,5a6812a,sign-off,12.8,,8.4,,,19917,,whole partition flow from an empty build (b651fc5) with leaves of at most 10 registers within 30 um (-sink_clustering_size 10 -sink_clustering_max_diameter 30) in 65 min: global route -3.3 ps after repair (-197.7 in release_slice_4); 764 clock buffers made against 518; 918 hold buffers against 331; ECO estimate +15.2 ps; partial sign-off (parasitics slack clocks electrical) passes: setup +12.8 ps at SS; hold +8.4 ps at FF; clock slew 40.8 ps; clock skew 69.5 ps; port skew 25.0 ps; worst slew 301.0 ps; view insertion 328.7 ps at SS
 release_top_5,hdpc_top,5a6812a,route,18.0,0,10.0,,,205077,28568,fourth clean rebuild's top on release_slice_4's views with b651fc5 (clone fast-forwarded before the first ECO): global route -23.9 ps after repair; first ECO moved 57 new hold cells to their loads and its detailed route ran three times (DRT-1231 twice); second ECO read +8.7 ps setup and no slew violator on the first one's wires; port skew step buffered 19 registers; second ECO killed once for memory and run again alone; estimate +18.0 ps setup and +10.0 ps hold
 release_top_5_signoff,hdpc_top,5a6812a,sign-off,18.0,0,6.7,,0,205077,28568,whole sign-off of release_top_5 by hand without --record (68 min on 6 threads): SIGNOFF FAIL on rebuilt (committed views are release_slice_3's) and levels (the partition failed) only; electrical passes with worst slew 315.1 ps; port skew 45.0 ps; clock slew 35.3 ps; IR 1.93%; 412.7 mW; DRC LVS and routing clean
+ci_c1b29c3,both,5a6812a,CI,,,,,,,,.ci/run with make -j3 --output-sync=target test in a clean clone of c1b29c3 (smaller partition tree leaves) with an empty HOME: passed in 705 s

@@ -74,8 +74,10 @@ empty build/:
 | cts_cluster | whole partition flow (b651fc5) with leaves of at most 10 registers within 30 um | SIGNOFF PARTIAL: parasitics, slack, clocks and electrical pass | clock slew 40.8 ps, clock skew 69.5 ps, setup +12.8 ps, hold +8.4 ps, worst slew 301.0 ps; 918 hold buffers against 331 |
 
 `make -k -j2 signoff FLAT_JOBS=2` took 3 h 20 min to the top's failed sign-off in the first rebuild and 3 h 39 min
-in the third, the partition's sign-off and scan shift running beside the top's flow. Flat timing has not run to
-the end on a rebuilt top that passes. The flow does not repeat bit for bit (detailed placement's mirroring turned 9,454
+in the third, the partition's sign-off and scan shift running beside the top's flow. The fourth stopped twice (a
+script error in the partition's ECO, and the memory that killed the top's second ECO once) and ran on from the stage
+that stopped, so its wall time is not a figure for the release. Flat timing has not run to the end on a rebuilt
+top that passes. The flow does not repeat bit for bit (detailed placement's mirroring turned 9,454
 instances against 9,453 on the same inputs), so the rebuilt partition's views were committed (ad000b5) before the
 top's sign-off read them.
 
@@ -193,7 +195,8 @@ Open:
   estimate, and the fourth's read setup +2.2 ps, 14.1 ps under. The top's worst slew passed by 0.4 ps in hold_move.
 - CI (`.ci/run` in a clean clone with an empty HOME) ran the test command one target at a time and took 1,335 s
   at commit 23b352f, over the 20-minute aim. With three jobs it passed in 968 s on a clone of commit dced7e6, on a
-  machine that was also running the release rebuild.
+  machine that was also running the release rebuild. On commit c1b29c3, with the partition's smaller tree leaves, it passed in 705 s
+  (ci_c1b29c3).
 
 signoff/pending lists each open sign-off item.
 
