@@ -1,10 +1,21 @@
-# Partition ECO on the routed database
+# Partition ECO on the routed database, in two passes
+#
+# The resizer times the nets that it adds only as bare pins (EST-0027): read_spef gives it the extracted wires of
+# the nets that stay, and no estimate for its new ones. The fifth rebuild's ECO read +21.0 ps of setup where the
+# sign-off read -17.0 ps, on a path through a buffer that repair_design had added, timed without its wires. So a first
+# pass repairs slew, setup and hold on the routed partition (6_final) and routes the changed nets, its result is
+# extracted, and a second pass repairs on those extracted wires by sizing only, which keeps every net's wires,
+# with hold cells where hold needs them.
 
 source [file dirname [info script]]/setup.tcl
 
-read_db $slice_build/6_final.odb
+set eco_pass [expr {[info exists ::env(SLICE_ECO_PASS)] ? $::env(SLICE_ECO_PASS) : 1}]
+set eco_source [dict get {1 6_final 2 7_eco_1} $eco_pass]
+set eco_out [dict get {1 7_eco_1 2 7_eco} $eco_pass]
+puts "ECO pass $eco_pass: $eco_source to $eco_out"
+read_db $slice_build/$eco_source.odb
 foreach corner $slice_corners {
-  read_spef -corner $corner $slice_build/6_final.spef
+  read_spef -corner $corner $slice_build/$eco_source.spef
 }
 source $platform/setRC.tcl
 set_dont_use $slice_dont_use
@@ -123,6 +134,81 @@ proc split_slew_nets {} {
 
 remove_fillers
 global_route -start_incremental
+
+# Move each register whose clock pin reads over 50 ps of slew at SS on the extracted wires to the nearest other
+# leaf of the same gated clock. In the fifth rebuild one leaf of the staging registers' gated clock ran some 90 um
+# round the coefficient SRAMs to a register 18 um from its buffer, and read 60.7 ps of clock slew at TT against the
+# limit of 60 (66.0 ps at SS, where every other clock pin stayed under 47 ps); routing that net again gave the same
+# detour, while another leaf of the same clock stood 5 um from the register. The leaves of one gated clock come
+# from one balanced tree, so the move shifts the register's clock by a few picoseconds, which the second pass sees
+# on the extracted wires.
+proc clock_root {net} {
+  # the first cell above the net that is not a buffer or an inverter: a clock gate, or the port
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return port }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { return [$inst getName] }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return [$inst getName] }
+    set net [$input getNet]
+  }
+  return ""
+}
+proc clock_leaves {} {
+  # nets that drive register clock pins only, with their root and driver location
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set sinks 0
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      if {[[$iterm getMTerm] getName] ne "CLK"} { set leaf 0; break }
+      incr sinks
+    }
+    if {!$leaf || $sinks == 0} continue
+    lassign [$driver getAvgXY] found x y
+    lappend leaves [list $net [clock_root $net] $x $y $sinks]
+  }
+  return $leaves
+}
+set clock_slew_limit 50
+set clock_moved 0
+set leaves {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew <= $clock_slew_limit} continue
+  if {[llength $leaves] == 0} { set leaves [clock_leaves] }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set root [clock_root $net]
+  lassign [$iterm getAvgXY] found px py
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf other other_root x y sinks
+    if {$other eq $net || $other_root ne $root || $sinks >= 12} continue
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  if {$best eq "" || $best_distance > 30000} {
+    puts [format "clock pin %s: %.1f ps, no leaf of %s within 30 um, left" [get_full_name $pin] $slew $root]
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $best
+  incr clock_moved
+  puts [format "clock pin %s: %.1f ps on %s, moved to %s %.1f um away" [get_full_name $pin] $slew [$net getName] \
+    [$best getName] [expr {$best_distance / 1000.0}]]
+}
+puts "clock pins moved to another leaf: $clock_moved"
+
 size_slew_drivers
 split_slew_nets
 
@@ -194,14 +280,19 @@ for {set round 0} {$round < 60} {incr round} {
 puts "hold cells removed from paths that miss setup: [llength $shed]; kept by the resizer: [llength $refused]"
 
 # Repair on the routed wires. The hold margin leaves room for the flat context, where hold inside a block reads a
-# few picoseconds worse. The setup margin covers the gap between this session's slack, on extracted wires for the
-# nets that stay and estimates for the nets that the ECO changes, and the sign-off's on the wires routed after it:
-# the sign-off read 7.2 and 9.0 ps less than the estimate in two rebuilds (release_slice_1, release_slice_2), and
-# the second missed by 3.3 ps on an SRAM enable behind ul_hold with a margin of 5. Hold repair keeps the same
-# setup margin, since by default it may spend setup down to zero on the estimate.
+# few picoseconds worse. The setup margin covers the gap between this session's slack and the sign-off's on the
+# wires routed after it: in one pass the sign-off read 7.2 to 38.0 ps less than the estimate in five rebuilds
+# (release_slice_1 to release_slice_5), since the resizer's own new nets had no wires here. The first pass buffers;
+# the second, on extracted wires, only sizes, swaps pins and Vt, and adds hold cells, whose short nets are the only
+# ones it times without wires. Hold repair keeps the same setup margin, since by default it may spend setup down to
+# zero on the estimate.
 set eco_setup_margin 15
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $eco_setup_margin
+if {$eco_pass == 1} {
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $eco_setup_margin
+} else {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning
+}
 repair_timing -hold -hold_margin 10 -setup_margin $eco_setup_margin
 
 # legalise only new and resized cells
@@ -234,7 +325,7 @@ foreach net [$block getNets] {
   }
 }
 puts "nets rerouted by the ECO: $touched"
-puts "\nafter the repairs, extracted and estimated parasitics"
+puts "\nafter the repairs, extracted wires with bare pins for new nets"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators
@@ -242,7 +333,7 @@ report_check_types -max_slew -max_capacitance -violators
 # The router can stop on a pin without an access point on a net that the ECO never touched (DRT-1231). A second
 # detailed_route in the same session then stalls, so such a pin is kept in a file, the session ends, and the next
 # attempt drops that net's wires as well.
-set reroute_file $slice_build/7_eco_reroute.txt
+set reroute_file $slice_build/${eco_out}_reroute.txt
 if {[file exists $reroute_file]} {
   set handle [open $reroute_file]
   set reroute_pins [split [string trim [read $handle]] "\n"]
@@ -262,8 +353,8 @@ if {[file exists $reroute_file]} {
 }
 global_route -end_incremental
 
-set route_log $slice_build/7_eco_route.log
-if {[catch {tee -file $route_log [list detailed_route -output_drc $slice_build/7_eco_drc.rpt -droute_end_iter 24 \
+set route_log $slice_build/${eco_out}_route.log
+if {[catch {tee -file $route_log [list detailed_route -output_drc $slice_build/${eco_out}_drc.rpt -droute_end_iter 24 \
     -drc_report_iter_step 8 -verbose 1]} message]} {
   set handle [open $route_log]
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
@@ -286,6 +377,6 @@ global_connect
 check_placement -verbose
 report_cell_mix "after the ECO"
 
-write_db $slice_build/7_eco.odb
-write_def $slice_build/7_eco.def
-write_verilog $slice_build/7_eco.v
+write_db $slice_build/$eco_out.odb
+write_def $slice_build/$eco_out.def
+write_verilog $slice_build/$eco_out.v

@@ -52,7 +52,8 @@ SLICE_GRT_INPUTS = $(SLICE_BUILD)/4_2_cts_repair.odb $(SLICE_FLOW)/global_route.
 	constraints/hdpc_slice.func.sdc
 SLICE_DRT_INPUTS = $(SLICE_BUILD)/5_1_grt.odb $(SLICE_FLOW)/detail_route.tcl $(SLICE_SETUP)
 SLICE_HANDOFF_INPUTS = $(SLICE_BUILD)/6_final.odb $(SLICE_FLOW)/handoff.tcl $(SLICE_FLOW)/via_resistance.tcl $(SLICE_SETUP)
-SLICE_ECO_INPUTS = $(SLICE_BUILD)/6_final.spef $(SLICE_FLOW)/eco.tcl $(SLICE_SETUP) constraints/hdpc_slice.func.sdc
+SLICE_ECO_INPUTS = $(SLICE_BUILD)/6_final.spef $(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/handoff.tcl \
+	$(SLICE_FLOW)/via_resistance.tcl $(SLICE_SETUP) constraints/hdpc_slice.func.sdc
 SLICE_ECO_HANDOFF_INPUTS = $(SLICE_BUILD)/7_eco.odb $(SLICE_FLOW)/handoff.tcl $(SLICE_FLOW)/via_resistance.tcl $(SLICE_SETUP)
 SLICE_GDS_INPUTS = $(SLICE_BUILD)/7_eco.odb $(SLICE_FLOW)/config.mk
 SLICE_HANDOFF_VIEW_INPUTS = $(SLICE_BUILD)/7_eco.spef $(SLICE_FLOW)/abstract.tcl $(SLICE_SETUP) \
@@ -163,17 +164,26 @@ $(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/inputs/drt.md5
 	$(call slice_stage,detailed route and fill,detail_route.tcl,5_2_route)
 	@grep "DRT-0199\|Number of violations" $(SLICE_BUILD)/5_2_route.log | tail -n 2
 
-# ECO on the routed database with its extracted parasitics: slew, setup and hold repair, then the touched nets
-# routed again. Its database is the partition's final one.
-$(SLICE_BUILD)/7_eco.odb: $(SLICE_BUILD)/inputs/eco.md5
-	@echo "hdpc_slice: ECO"
-	@rm -f $(SLICE_BUILD)/7_eco_reroute.txt
+# ECO on the routed database with its extracted parasitics, in two passes: slew, setup and hold repair with the
+# touched nets routed again (7_eco_1), its extraction, then sizing and hold repair on those extracted wires. The
+# second pass's database is the partition's final one.
+define slice_eco_pass
+	@rm -f $(SLICE_BUILD)/$(2)_reroute.txt
 	@for attempt in 1 2 3 4; do \
-		$(SLICE_OPENROAD) $(SLICE_FLOW)/eco.tcl > $(SLICE_BUILD)/7_eco.log 2>&1 && break; \
-		grep "^ECO_RETRY" $(SLICE_BUILD)/7_eco.log || { tail -n 30 $(SLICE_BUILD)/7_eco.log; exit 1; }; \
-		if [ $$attempt = 4 ]; then exit 1; fi; \
+		SLICE_ECO_PASS=$(1) $(SLICE_OPENROAD) $(SLICE_FLOW)/eco.tcl > $(SLICE_BUILD)/$(2).log 2>&1 && break; \
+		grep "^ECO_RETRY" $(SLICE_BUILD)/$(2).log || { tail -n 30 $(SLICE_BUILD)/$(2).log; exit 1; }; \
+		if [ $$$$attempt = 4 ]; then exit 1; fi; \
 	done
-	@grep "^nets rerouted\|Number of violations" $(SLICE_BUILD)/7_eco.log | tail -n 2
+	@grep "^nets rerouted\|Number of violations" $(SLICE_BUILD)/$(2).log | tail -n 2
+endef
+
+$(SLICE_BUILD)/7_eco.odb: $(SLICE_BUILD)/inputs/eco.md5
+	@echo "hdpc_slice: ECO, first pass"
+	$(call slice_eco_pass,1,7_eco_1)
+	$(call slice_stage,extraction after the first ECO pass,handoff.tcl,7_eco_1_handoff,SLICE_EXTRACT_DB=7_eco_1)
+	@echo "hdpc_slice: ECO, second pass"
+	$(call slice_eco_pass,2,7_eco)
+	@grep -A 2 "^after the repairs" $(SLICE_BUILD)/7_eco.log
 
 $(SLICE_BUILD)/7_eco.def $(SLICE_BUILD)/7_eco.v: $(SLICE_BUILD)/7_eco.odb
 
