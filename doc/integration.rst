@@ -12,8 +12,11 @@ edge. Signals route on M1 to M7, and M8 and M9 carry power only. What the engine
 register protocol are given in the Murun-HDPC specification and the Murun-HDPC interface. This guide covers what you
 need to place the block on the chip.
 
-The partition of the hand-off set comes from the release's third clean rebuild and is signed off on the RTL of
-commit 4a7c7f9 in run release_slice_3_signoff, after the rebudget of its port budgets. The top figures come from run
+The partition figures in this guide come from the release's third clean rebuild, signed off on the RTL of
+commit 4a7c7f9 in run release_slice_3_signoff, after the rebudget of its port budgets. The views and plain SDCs
+committed under handoff/ are newer: they come from the fifth clean rebuild's partition (release_slice_5, insertion
+327.4 ps at SS, 244.7 ps at TT and 198.7 ps at FF), whose own sign-off failed (setup -17.0 ps, hold -2.7 ps, clock
+slew 60.7 ps on one register; see Open items). The top figures come from run
 top_signoff_8 on its final database top_eco_8 (RTL of 5a6812a, scan ports widened), which was built on the
 partition of the earlier closure (slice_signoff_6); the rebuild's top is not yet signed off (see Open items). Every figure that involves the SRAMs rests on their typical-only views and on estimated SRAM power.
 
@@ -122,7 +125,7 @@ except ``cmd`` and ``mul`` at 50 ps, and ``scan_out`` at 30 ps in shift.
 ==========  =====================================================================  ====  ====  ======  ===========  ============
 group       pins                                                                   dir   bits  layer   func budget  shift budget
 ==========  =====================================================================  ====  ====  ======  ===========  ============
-coef        ``coef_data``, ``coef_valid``                                      out   9     M4, M6  410 ps       410 ps
+coef        ``coef_data``, ``coef_valid``                                          out   9     M4, M6  410 ps       410 ps
 cand        ``cand_row``, ``cand_valid``                                           out   8     M4, M6  470 ps       470 ps
 cmd         ``cmd_valid``, ``cmd_op``, ``cmd_row``                                 in    10    M4, M6  550 ps       550 ps
 mul         ``mul_data``, ``mul_valid``                                            in    9     M4, M6  560 ps       560 ps
@@ -369,15 +372,23 @@ modes, with setup +23.6 ps at SS, hold +8.0 ps at FF, and the least partition pi
 ``ul`` pins of ``u_slice_5``). It matters if you build your own top around the partition with its constraint set:
 the ``cmd`` budget of 550 ps then promises more than this top gives the north pair.
 
-The release itself is open too (``release_rebuild``). Four clean rebuilds each missed, since the flow does not
+The release itself is open too (``release_rebuild``). Five clean rebuilds each missed, since the flow does not
 repeat bit for bit: the first the top's clock port skew, the second the partition's setup by 3.3 ps, the third the
 top's slew limit on ten nets behind hold cells (worst 378.9 ps against 320), the fourth the partition's clock slew on
-one leaf (86.7 ps at TT against 60) and its slew by 3 ps. The flow now moves each new hold cell at the top to its
-loads and builds the partition's tree from smaller leaves; each fix has been seen to pass on one layout, not yet in
-one clean rebuild. The third rebuild's partition, which this guide describes, passed its whole sign-off and
+one leaf (86.7 ps at TT against 60) and its slew by 3 ps, the fifth the partition's setup by 17.0 ps, its hold by
+2.7 ps and its clock slew by 0.7 ps. The flow now moves each new hold cell at the top to its loads, builds the
+partition's tree from smaller leaves, and runs the partition's ECO in two passes, the second on extracted wires;
+each fix has been seen to pass on one layout, not yet in one clean rebuild. The third rebuild's partition, which this guide describes, passed its whole sign-off and
 ``signoff run --release``.
 
 Other weaknesses that you should know:
+
+* The partition's views are optimistic for hold at its inputs. On the fifth rebuild the FF view asked 20.7 ps less
+  hold at ``u_slice_1/ld_row[3]`` than the partition itself does with the 35 ps clock edge that the top delivers at
+  its ``clk`` pin: 5.6 ps because the views take that edge as ideal, and 15.1 ps because their checks leave out the
+  5% early and late derates of the partition's SDC. Flat timing
+  failed hold there by 5.9 ps while the top read +10.9 ps on the views. Time the partition's input hold flat, or
+  keep more than 21 ps of hold margin at its pins when you time against the views.
 
 * Timing, power and drop rest on the SRAMs' typical-only views and estimated power (see SRAMs).
 * Figures at the top rest on the partition's views. Flat timing with both netlists and their parasitics stands
@@ -387,8 +398,9 @@ Other weaknesses that you should know:
   ones as well.
 * The partition's timing margins are thin: setup +4.0 ps at SS and hold +0.4 ps at FF in release_slice_3_signoff,
   both on paths to the symbol SRAMs, whose views are typical only.
-* The slew limit is met with little to spare at the top: the worst pin read 319.6 ps and 315.1 ps against 320 in the
-  two tops built with the hold cells' move (hold_move, release_top_5).
+* The slew limit is met with little to spare at the top: the worst pin read 319.6 ps, 315.1 ps and 314.4 ps against
+  320 in the three tops built with the hold cells' move (hold_move, release_top_5, release_top_6). The port skew of
+  release_top_6 read 48.2 ps against 50, and its hold in shift mode +1.1 ps at FF.
 * Nets that the sign-off does not judge carry slow edges: the constant ``slice_id`` straps, one tie cell for up to
   twelve partition pins along the spine, read up to 1,270 ps at a partition pin, and the scan outputs up to 1,842 ps
   at their ports with the SDC's load (hold_move, at SS).

@@ -388,6 +388,158 @@ empty build in a fresh clone of b651fc5 (65 min), read:
 cts_cluster's sign-off was partial (parasitics, slack, clocks and electrical, all four passing); the rest of the
 whole sign-off and the top on its views have not run. The change is committed; the next clean rebuild carries it.
 
+Fifth rebuild: the partition misses setup, hold and clock slew (release_slice_5)
+--------------------------------------------------------------------------------
+
+A fifth fresh clone, of commit 8e648b7 (the smaller tree leaves of c1b29c3), got an empty build folder, and
+``make -k -j2 signoff FLAT_JOBS=2`` started at 00:13:29 UTC. It ran without a stop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - run
+     - wall time from the start
+     - result
+   * - partition flow, synthesis to GDS, SPEF and views
+     - release_slice_5
+     - 0 to 69 min
+     - after the tree +12.1 ps setup, +6.7 ps hold; global route -47.5 ps setup after repair; -40.1 ps setup and
+       -11.8 ps hold on the routed wires before the ECO; ECO estimate +21.0 ps setup, +10.0 ps hold (11 buffers from
+       ``repair_design``, 255 hold buffers); view insertion 327.4 ps SS, 244.7 ps TT, 198.7 ps FF
+   * - partition scan shift
+     - release_scan_5
+     - 67 min
+     - 8 chains of 377 or 378 pass (21.3 s)
+   * - partition sign-off (``--record``)
+     - release_slice_5_signoff
+     - 69 to 80 min
+     - SIGNOFF FAIL on ``slack`` and ``clocks``, all else passes
+   * - top flow on release_slice_5's views
+     - release_top_6
+     - 69 to 148 min
+     - global route -3.2 ps setup after repair; first ECO moved 45 new hold cells to their loads; second ECO
+       buffered 6 registers for port skew and estimated +10.6 ps setup, +10.0 ps hold
+   * - flat timing
+     - release_flat_5
+     - 148 to 179 min
+     - FLAT TIMING FAIL: func at SS -14.9 ps setup inside ``u_slice_5``, the partition's own miss; func at FF
+       failed; the two shift runs were stopped at 179 min to free memory for the partition's fix
+   * - top sign-off
+     - none by make
+     - 
+     - make does not start it when the partition fails; run by hand (release_top_6_signoff, below)
+
+The views of release_slice_5 were committed at 51 min into the run (019a4a0) and the clone fast-forwarded to that
+commit, so that the top's ``[[rebuilt]]`` check could compare them.
+
+**The partition's misses.** Its sign-off read:
+
+.. code-block:: text
+
+   FAIL  slack        33 of 36 items passed
+           setup/func/SS: -0.017 ns, u_cmd/pipe[3][16]$_SDFF_PP0_/QN to u_lanes/writeback_data[396]$_DFF_P_/D;
+                          16 of 7260 endpoints miss, by 0.157 ns in all
+           hold/func/FF and hold/shift/FF: -0.00266 ns, u_unload/data_bank$_DFFE_PN_/QN to
+                          u_load/staging[104]$_DFF_P_/SI; 1 endpoint
+   FAIL  clocks       8 of 10 items passed
+           slew/func/TT and slew/shift/TT: 60.679 ps (at most 60), u_load/staging[20]$_DFF_P_/CLK; 1 of 3019 pins
+
+- **Setup and hold.** The ECO estimated +21.0 ps and the sign-off read -17.0 ps, a gap of 38 ps (7.2, 9.0, 14.3
+  and 14.1 ps in the four rebuilds before). The ECO reads the extracted SPEF, and the resizer then times every net
+  that it adds or changes without wires (EST-0027 in its log): ``repair_timing -setup`` found no violation after
+  ``repair_design``, though the routed wires had read -40.1 ps. The failing path runs through
+  ``u_lanes/load_slew11307``, a ``BUFx16f_ASAP7_75t_R`` that ``repair_design`` added in the ECO (33 loads,
+  51.9 fF), and the ``BUFx5`` behind it takes 127 ps. Extracted after its route, the ECO's result reads -16.9 ps
+  setup and -2.7 ps hold in OpenROAD (-17.0 and -2.7 at sign-off).
+- **Clock slew.** ``clknet_4_6__leaf_u_load/staging_clk``, one leaf of the staging registers' gated clock, drives
+  four registers; its route to ``u_load/staging[20]``, 18 um north of its ``BUFx12f``, runs about 90 um west round
+  the coefficient SRAMs on M5 and M6 (20.7 fF of wire on the net). That pin reads 60.7 ps at TT (66.0 ps at SS);
+  every other clock pin of the partition stays under 47 ps at SS. The project's SPEF gives the same 60.7 ps.
+
+**Flat hold at the partitions' load inputs.** Besides the partition's own setup miss, release_flat_5's func run at
+FF failed hold on the ``ld`` group: -5.9 ps from ``u_load_chain.ld_row[24]`` to ``u_slice_1/u_load/write_row[3]``
+(and -4.7 ps into ``u_slice_0``), where the top's own timing on the views reads +10.9 ps for the same path. Traced by
+hand in OpenROAD on release_top_6 and release_slice_5 at FF:
+
+- The FF view puts a hold constraint of 144.0 ps on ``u_slice_1/ld_row[3]`` after the partition's clock pin.
+- The partition alone, with its SDC and its SPEF, clocks ``write_row[3]`` 222.0 ps after an ideal edge at its clock
+  pin and 227.6 ps after the 35 ps edge that the top delivers there (35.3 ps in release_top_6); the pin's data reach
+  the register 67.5 ps later, through five hold cells and the input buffer. With the 4.6 ps hold time, the pin's
+  own requirement is 159.1 ps for an ideal edge and 164.7 ps for the top's edge.
+- Flat timing reads 227.9 ps of clock inside the partition, as the partition alone does with the top's edge.
+
+So the view asks 20.7 ps less hold at that pin than the partition itself does with the clock edge it gets: 5.6 ps
+come from the edge, which the views take as ideal, and 15.1 ps from the early and late derates of 5% in the
+partition's SDC, which ``write_timing_model`` leaves out of the view's checks: with the derates unset the partition
+alone clocks ``write_row[3]`` at 211.4 ps, its data take 71.1 ps, and the pin's requirement is 144.9 ps, against the
+view's 144.0. The top's hold margin of 10 ps does not cover it. Fixes to weigh: the derates' share of each
+partition pin's clock and data paths as a hold margin at the top's partition pins, or a check derate on the views'
+arcs, and the delivered clock edge in the views (``set_input_transition`` on ``clk``); the same gap makes the views
+optimistic for setup at the partition's inputs. The check derate was tried in OpenROAD on release_top_6, not in
+the flow: ``set_timing_derate -cell_check -early 1.1`` on the ``hdpc_slice`` cell raised the view's hold check at
+``u_slice_1/ld_row[3]`` from 144.0 to 158.4 ps and the path's slack from +10.9 to -3.5 ps (flat timing -5.9 ps);
+an early derate of 0.9 moved it the other way (129.6 ps, +25.3 ps). This is open; the third rebuild's flat timing had passed, with the least partition pin
+group at +11.6 ps.
+
+**Two fixes that did not serve** (on release_slice_5's routed database, in a copy of its build folder, not
+committed): giving the resizer global-route estimates with the extracted wires read over them stopped the ECO on
+an inconsistent parasitics state (EST-0104); global-route estimates alone read +114.7 ps setup and -52.4 ps hold
+after the ECO's first edits, far from the extracted -40.1 and -11.8, and repair stopped on a net whose route no
+longer reached its pins (RSZ-0074). Routing the slow clock net again from a new global route gave the same
+detour (65.8 ps at SS after the route).
+
+**The fix (eco_two_pass).** The partition's ECO now runs in two passes. The first is the ECO as before, with one
+addition: a register whose clock pin reads over 50 ps of slew at SS on the extracted wires moves to the nearest
+other leaf of the same gated clock (``u_load/staging[20]`` to ``clknet_4_3__leaf_u_load/staging_clk``, whose
+buffer stands 6.6 um away). Its result is extracted, and the second pass repairs on those extracted wires by sizing,
+pin swaps and Vt swaps only (``-skip_buffering -skip_buffer_removal -skip_gate_cloning``), with hold cells, so that
+the only nets it times without wires are its hold cells' short ones. On release_slice_5's routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - eco_two_pass
+     - release_slice_5
+   * - clock pins moved to another leaf (first pass)
+     - 1 (``u_load/staging[20]``)
+     - none
+   * - first pass: estimate; extracted after its route
+     - +21.0 ps; -14.4 ps setup, -3.0 ps hold
+     - +21.0 ps; -16.9 ps, -2.7 ps
+   * - second pass: sized 3 cells (2 up, 1 Vt), swapped pins on 2, 20 hold buffers; estimate
+     - +15.6 ps setup, +10.0 ps hold
+     - (no second pass)
+   * - sign-off setup at SS, hold at FF
+     - +10.7 ps, +9.8 ps
+     - -17.0 ps, -2.7 ps
+   * - clock slew at TT (worst pin)
+     - 28.4 ps
+     - 60.7 ps
+   * - worst slew, clock skew, port skew
+     - 304.2 ps, 77.7 ps, 19.9 ps
+     - 
+
+The partial sign-off of eco_two_pass (``--only parasitics,slack,clocks,electrical``) gave SIGNOFF PARTIAL with all
+four passing; the gap between the last estimate and the sign-off's setup fell from 38.0 ps to 4.9 ps. The rest of
+the whole sign-off, and a top on its views, have not run. The two passes and their extractions took 31 min on 8
+threads (16 and 15 min for the passes), against 14 min for the single pass of release_slice_5.
+
+**The top on release_slice_5 (release_top_6_signoff).** The top's whole sign-off was run by hand without
+``--record`` (make does not start it when the partition fails):
+
+.. code-block:: text
+
+   SIGNOFF FAIL hdpc_top (not signed off): 30 passed; failed: levels; not applicable: frozen, antenna, faults
+
+``levels`` failed because the partition's own sign-off failed; ``rebuilt`` passed, since release_slice_5's views
+had been committed. Every other check passed: setup +8.1 ps at SS, hold +5.3 ps at FF in func and +1.1 ps at FF in
+shift (``scan_in[4]`` into ``u_slice_0``), port skew 48.2 ps against 50 at SS, clock slew 34.4 ps, worst slew
+314.4 ps against 320, IR 1.94% (VDD) and 1.43% (VSS), 415.2 mW, DRC, LVS and routing clean. It took 105 min on four
+threads, beside the partition experiment and CI. So the top flow held on a third rebuilt partition, with margins of
+1.8 ps of port skew and 1.1 ps of shift hold; the views' hold optimism above is not in these figures.
+
 Memory
 ------
 

@@ -77,3 +77,11 @@ cts_cluster,hdpc_slice,5a6812a,sign-off,12.8,,8.4,,,19917,,whole partition flow 
 release_top_5,hdpc_top,5a6812a,route,18.0,0,10.0,,,205077,28568,fourth clean rebuild's top on release_slice_4's views with b651fc5 (clone fast-forwarded before the first ECO): global route -23.9 ps after repair; first ECO moved 57 new hold cells to their loads and its detailed route ran three times (DRT-1231 twice); second ECO read +8.7 ps setup and no slew violator on the first one's wires; port skew step buffered 19 registers; second ECO killed once for memory and run again alone; estimate +18.0 ps setup and +10.0 ps hold
 release_top_5_signoff,hdpc_top,5a6812a,sign-off,18.0,0,6.7,,0,205077,28568,whole sign-off of release_top_5 by hand without --record (68 min on 6 threads): SIGNOFF FAIL on rebuilt (committed views are release_slice_3's) and levels (the partition failed) only; electrical passes with worst slew 315.1 ps; port skew 45.0 ps; clock slew 35.3 ps; IR 1.93%; 412.7 mW; DRC LVS and routing clean
 ci_c1b29c3,both,5a6812a,CI,,,,,,,,.ci/run with make -j3 --output-sync=target test in a clean clone of c1b29c3 (smaller partition tree leaves) with an empty HOME: passed in 705 s
+release_slice_5,hdpc_slice,5a6812a,route,21.0,0,10.0,,,19917,,fifth clean rebuild (8e648b7) partition flow in 69 min: after the tree +12.1 ps; global route -47.5 ps after repair; -40.1 ps setup and -11.8 ps hold on the routed wires; ECO estimate +21.0 ps setup and +10.0 ps hold with 11 repair_design buffers and 255 hold buffers; view insertion 327.4 ps SS; views committed in 019a4a0
+release_slice_5_signoff,hdpc_slice,5a6812a,sign-off,-17.0,-157,-2.7,,0,19917,,whole sign-off of release_slice_5 (--record): SIGNOFF FAIL on slack (setup -17.0 ps at SS on 16 endpoints through repair_design's load_slew11307; hold -2.7 ps at FF on one scan input) and clocks (60.7 ps at TT on u_load/staging[20] at the end of a leaf routed 90 um round the coefficient SRAMs); every other check passed
+release_scan_5,both,5a6812a,scan shift,,,,,,,,fifth rebuild: the partition's 8 chains pass on release_slice_5 (21.3 s); all eleven top chains pass on release_top_6's netlist (2819 s)
+release_top_6,hdpc_top,5a6812a,route,10.6,0,10.0,,,205077,,fifth rebuild's top on release_slice_5's views in 79 min: global route -3.2 ps after repair; first ECO moved 45 new hold cells to their loads; second ECO buffered 6 registers for port skew; estimate +10.6 ps setup and +10.0 ps hold
+release_flat_5,both,5a6812a,flat timing,-14.9,,-5.9,,,,,flat timing of the fifth rebuild: FLAT TIMING FAIL; func SS setup -14.9 ps inside u_slice_5 (the partition's miss); func FF hold -5.9 ps on u_slice_1 ld (view +10.9 ps); both shift runs stopped for memory
+eco_two_pass,hdpc_slice,5a6812a,sign-off,10.7,,9.8,,,19917,,release_slice_5's routed database through the two-pass ECO (first pass as before plus moving a clock pin over 50 ps at SS to the nearest leaf of its gated clock; extraction; second pass on extracted wires with sizing pins and Vt only and hold cells) in 31 min: partial sign-off (parasitics slack clocks electrical) passes: setup +10.7 ps at SS against an estimate of +15.6; hold +9.8 ps at FF; clock slew 28.4 ps; worst slew 304.2 ps; clock skew 77.7 ps
+ci_13c2374,both,5a6812a,CI,,,,,,,,.ci/run with make -j3 --output-sync=target test in a clean clone of 13c2374 (two-pass partition ECO) with an empty HOME: passed in 720 s
+release_top_6_signoff,hdpc_top,5a6812a,sign-off,8.1,0,1.1,,0,205077,,whole sign-off of release_top_6 by hand without --record (105 min on 4 threads): SIGNOFF FAIL on levels only (the partition failed); rebuilt passes; hold +5.3 ps at FF in func and +1.1 ps in shift (scan_in[4] into u_slice_0); port skew 48.2 ps; clock slew 34.4 ps; worst slew 314.4 ps; IR 1.94%; 415.2 mW; DRC LVS and routing clean

@@ -25,7 +25,7 @@ foot of the spine, and the bottom of pair 0 on either side.*
 
 **Status: both levels signed off on the closure builds; release 1.0 not yet tagged.** The release asks for one
 clean rebuild (`make -k -j2 signoff FLAT_JOBS=2` from an empty build/) that passes at both levels, then
-`signoff run --release` at both. Four such rebuilds have run (runs/release_1_0.rst), and each missed, because the
+`signoff run --release` at both. Five such rebuilds have run (runs/release_1_0.rst), and each missed, because the
 flow does not repeat bit for bit and each layout lands a little differently: the first missed the top's clock
 port skew (51.1 ps against 50), fixed in the top's second ECO (91da942); the second missed the partition's setup by
 3.3 ps, fixed by a 15 ps setup margin in the partition's ECO (593230d); the third passed the partition's whole
@@ -35,7 +35,15 @@ centre of its loads (b651fc5), which on that database closed the top's slew (hol
 partition (release_slice_4) failed its sign-off on clock slew (86.7 ps at TT against 60 on one leaf) and on slew
 (323.0 ps against 320), which the three before had met; its top, built on that partition with the hold cells'
 move, passed every check of its sign-off but the two that follow from the partition (release_top_5). The
-partition's tree now builds smaller leaves (cts_cluster). The partition's port budgets were rebudgeted once from flat timing
+partition's tree now builds smaller leaves (cts_cluster). The fifth rebuild's partition (release_slice_5) failed
+setup (-17.0 ps), hold (-2.7 ps) and clock slew (60.7 ps against 60 on one register): its ECO timed the buffers that
+it added without wires and read +21.0 ps, and one clock leaf was routed 90 um round an SRAM. The partition's ECO now
+runs in two passes, the second on the first one's extracted wires, and moves a register with a slow clock pin to
+the nearest leaf of its clock; on that rebuild's routed database it passed parasitics, slack, clocks and electrical
+with setup +10.7 ps and hold +9.8 ps (eco_two_pass). The fifth rebuild's flat timing also showed the partition's
+views asking 21 ps less hold at the `ld` inputs than the partition itself, since they leave out its derates and its
+clock edge (flat hold -5.9 ps); that is open.
+The partition's port budgets were rebudgeted once from flat timing
 (runs/rebudget.rst). The RTL is frozen at commit 4a7c7f9, with the top's scan ports widened after it at 5a6812a
 (runs/rtl_freeze.rst). Each figure below names the run that made it; the Release rebuild table gives the
 rebuilds', and the targets table the closure builds'. Figures at the top rest on the partition's views, and every
@@ -72,11 +80,19 @@ empty build/:
 | slice_eco_fix | release_slice_4's routed database through an ECO that split slow clock leaves and sized drivers to 310 ps (not committed) | SIGNOFF PARTIAL, FAIL on `clocks`, `electrical` and `slack` | clock slew 63.1 ps; 1 pin at 322.4 ps; hold -15.1 ps at FF on the split leaf |
 | release_top_5 | fourth rebuild: top flow on release_slice_4's views with the hold cells' move (b651fc5), and its whole sign-off without `--record` | SIGNOFF FAIL on `rebuilt` and `levels` only | the committed views are release_slice_3's and the partition failed; every other check passes: worst slew 315.1 ps against 320, setup +18.0 ps at SS, hold +6.7 ps at FF, port skew 45.0 ps, clock slew 35.3 ps, IR 1.93%, 412.7 mW |
 | cts_cluster | whole partition flow (b651fc5) with leaves of at most 10 registers within 30 um | SIGNOFF PARTIAL: parasitics, slack, clocks and electrical pass | clock slew 40.8 ps, clock skew 69.5 ps, setup +12.8 ps, hold +8.4 ps, worst slew 301.0 ps; 918 hold buffers against 331 |
+| release_slice_5 | fifth rebuild (commit 8e648b7): partition flow | built in 69 min | global route -47.5 ps after repair; ECO estimate +21.0 ps setup, +10.0 ps hold; views committed (019a4a0) |
+| release_slice_5_signoff | whole sign-off of release_slice_5 (`--record`) | SIGNOFF FAIL on `slack` and `clocks` | setup -17.0 ps at SS through a buffer that the ECO added and timed without wires; hold -2.7 ps at FF; clock slew 60.7 ps at TT on one register; every other check passes |
+| release_top_6 | fifth rebuild: top flow on release_slice_5's views | built in 79 min | second ECO estimate +10.6 ps setup, +10.0 ps hold |
+| release_top_6_signoff | whole sign-off of release_top_6 by hand, without `--record` | SIGNOFF FAIL on `levels` only (the partition failed) | every other check passes, `rebuilt` among them: setup +8.1 ps at SS, hold +5.3 ps at FF in func and +1.1 ps in shift (`scan_in[4]` into `u_slice_0`), port skew 48.2 ps against 50, clock slew 34.4 ps, worst slew 314.4 ps, IR 1.94%, 415.2 mW, DRC, LVS and routing clean; 105 min on 4 threads |
+| release_scan_5 | scan shift of the fifth rebuild | SCAN SHIFT PASS at both levels | 8 partition chains; all eleven top chains (2,819 s) |
+| release_flat_5 | flat timing of the fifth rebuild | FLAT TIMING FAIL | setup -14.9 ps inside `u_slice_5` (the partition's miss); hold -5.9 ps at FF on `u_slice_1`'s `ld` inputs, where the views read +10.9 ps; shift runs stopped for memory |
+| eco_two_pass | release_slice_5's routed database through the two-pass partition ECO with the clock pin move (committed) | SIGNOFF PARTIAL: parasitics, slack, clocks and electrical pass | setup +10.7 ps at SS (estimate +15.6), hold +9.8 ps at FF, clock slew 28.4 ps, worst slew 304.2 ps |
 
 `make -k -j2 signoff FLAT_JOBS=2` took 3 h 20 min to the top's failed sign-off in the first rebuild and 3 h 39 min
 in the third, the partition's sign-off and scan shift running beside the top's flow. The fourth stopped twice (a
 script error in the partition's ECO, and the memory that killed the top's second ECO once) and ran on from the stage
-that stopped, so its wall time is not a figure for the release. Flat timing has not run to the end on a rebuilt
+that stopped, so its wall time is not a figure for the release. The fifth ran without a stop; its partition's
+sign-off failed at 80 min, so make did not start the top's sign-off, which was run by hand. Flat timing has not run to the end on a rebuilt
 top that passes. The flow does not repeat bit for bit (detailed placement's mirroring turned 9,454
 instances against 9,453 on the same inputs), so the rebuilt partition's views were committed (ad000b5) before the
 top's sign-off read them.
@@ -165,7 +181,7 @@ Closed at this commit:
 - Flat timing across both levels on the final databases: FLAT TIMING PASS in both modes (runs/rebudget.rst).
 - The spine's core flops on two chains of 2,500, so that no chain is longer than the chains through the partitions.
 - The hand-off set (`make handoff`, with its manifest), the partition's views and plain SDCs committed under
-  handoff/ (now from the third rebuild's partition, release_slice_3), and the plain SDCs shown to give the project's slack
+  handoff/ (now from the fifth rebuild's partition, release_slice_5, which failed its own sign-off), and the plain SDCs shown to give the project's slack
   per port group on the earlier partition (runs/handoff_sdc.rst). The manifest is not committed, since the set
   needs flat timing on a top that passes.
 - RTL freeze at commit 4a7c7f9, with the scan port widening after it (runs/rtl_freeze.rst).
@@ -182,21 +198,31 @@ Open:
 - In shift mode OpenSTA passes no clock through a clock gate whose test enable is held at 1, so the flat shift runs
   time only the registers outside gated branches (2,688 of the partition's 3,019 registers have no clock there).
   The sign-off times every register at each level.
-- Release 1.0 is not tagged. Four clean rebuilds each missed (see Release rebuild). The top's slew miss of the
+- Release 1.0 is not tagged. Five clean rebuilds each missed (see Release rebuild). The top's slew miss of the
   third is fixed by moving each new hold cell to its loads (hold_move on that rebuild's database, and on the fourth rebuild's whole top, release_top_5, whose sign-off passed every check but the two that follow from its partition). The
   fourth rebuild's partition missed clock slew on one leaf of the gated symbol clock (86.7 ps at TT against 60) and
   slew by 3 ps at two pins; splitting the leaf after routing made hold fail (slice_eco_fix), so the fix belongs in
   the tree: leaves of at most ten registers within 30 um (committed after cts_cluster, whose partial sign-off passed
-  with clock slew 40.8 ps). A clean rebuild that passes at both
-  levels, `--release` at both, the hand-off manifest and the tag remain.
+  with clock slew 40.8 ps). The fifth rebuild's partition missed setup by 17.0 ps, hold by 2.7 ps and clock slew by
+  0.7 ps; the two-pass ECO with the clock pin move passed those checks on its routed database (eco_two_pass), and is
+  committed. A clean rebuild that passes at both levels, `--release` at both, the hand-off manifest and the tag
+  remain.
+- On the fifth rebuild the partition's FF view asks 20.7 ps less hold at `u_slice_1/ld_row[3]` than the partition
+  itself does with the 35 ps clock edge that the top delivers (5.6 ps from the edge, which the views take as ideal,
+  15.1 ps from the 5% derates of the partition's SDC, which the views' checks leave out), and flat timing failed hold there by 5.9 ps where the top read +10.9 ps
+  (runs/release_1_0.rst, Fifth rebuild). The top's hold margin of 10 ps on the views does not cover it. An early check derate of 1.1 on
+  the views' cell, tried in OpenROAD on that top and not yet in the flow, read -3.5 ps on the same path.
+- The fifth rebuild's top (release_top_6_signoff) passed with thin margins: port skew 48.2 ps against 50, hold
+  +1.1 ps at FF in shift mode on `scan_in[4]` into `u_slice_0`, worst slew 314.4 ps against 320.
 - The flow does not repeat bit for bit, so each rebuild gives a slightly different layout, and the partition's
   committed views must be refreshed from the rebuild before the top's sign-off. Its margins after the ECO are thin:
   the third rebuild's partition signed off with setup +4.0 ps and hold +0.4 ps, 14.3 and 9.6 ps under the ECO's
-  estimate, and the fourth's read setup +2.2 ps, 14.1 ps under. The top's worst slew passed by 0.4 ps in hold_move.
+  estimate, and the fourth's read setup +2.2 ps, 14.1 ps under, the fifth's -17.0 ps, 38.0 ps under; with the
+  second pass on extracted wires that gap was 4.9 ps (eco_two_pass, setup +10.7 ps). The top's worst slew passed by 0.4 ps in hold_move.
 - CI (`.ci/run` in a clean clone with an empty HOME) ran the test command one target at a time and took 1,335 s
   at commit 23b352f, over the 20-minute aim. With three jobs it passed in 968 s on a clone of commit dced7e6, on a
   machine that was also running the release rebuild. On commit c1b29c3, with the partition's smaller tree leaves, it passed in 705 s
-  (ci_c1b29c3).
+  (ci_c1b29c3), and on 13c2374, with the two-pass partition ECO, in 720 s (ci_13c2374).
 
 signoff/pending lists each open sign-off item.
 
@@ -214,8 +240,9 @@ Its three jobs run the partition's flow beside the bench and the sign-off's func
 is printed whole when it ends. It runs the model's self-test, the bench at both sizes, the four-state reset simulation, the partition's flow
 through global placement with its checks, `signoff run --only lock,design,bench,mutants,coverage` at both levels,
 `signoff run --early` at both levels (the top's on the partition's trial views), and the floorplan, scan and
-budget check. `make hdpc_slice-handoff` takes the partition through its ECO to GDS, SPEF and hand-off views
-(61 minutes on 8 threads in the release rebuild), and `make hdpc_top-gds hdpc_top-spef` takes the top through its two ECO
+budget check. `make hdpc_slice-handoff` takes the partition through its two ECO passes to GDS, SPEF and hand-off views
+(61 to 69 minutes on 8 threads in the release rebuilds with one pass; the second pass and its extraction took 17
+minutes more in eco_two_pass), and `make hdpc_top-gds hdpc_top-spef` takes the top through its two ECO
 stages to GDS and SPEF (83 minutes more there). `make signoff` does both, runs the whole sign-off at each level (about 15 and 65
 minutes) and then `make scan-shift` (about 30 minutes, most of it building the top in Verilator) and
 `make flat-timing` (about 20 minutes a run, four runs, 8 GB a process; `FLAT_JOBS` sets how many run at once).
