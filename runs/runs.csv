@@ -85,3 +85,4 @@ release_flat_5,both,5a6812a,flat timing,-14.9,,-5.9,,,,,flat timing of the fifth
 eco_two_pass,hdpc_slice,5a6812a,sign-off,10.7,,9.8,,,19917,,release_slice_5's routed database through the two-pass ECO (first pass as before plus moving a clock pin over 50 ps at SS to the nearest leaf of its gated clock; extraction; second pass on extracted wires with sizing pins and Vt only and hold cells) in 31 min: partial sign-off (parasitics slack clocks electrical) passes: setup +10.7 ps at SS against an estimate of +15.6; hold +9.8 ps at FF; clock slew 28.4 ps; worst slew 304.2 ps; clock skew 77.7 ps
 ci_13c2374,both,5a6812a,CI,,,,,,,,.ci/run with make -j3 --output-sync=target test in a clean clone of 13c2374 (two-pass partition ECO) with an empty HOME: passed in 720 s
 release_top_6_signoff,hdpc_top,5a6812a,sign-off,8.1,0,1.1,,0,205077,,whole sign-off of release_top_6 by hand without --record (105 min on 4 threads): SIGNOFF FAIL on levels only (the partition failed); rebuilt passes; hold +5.3 ps at FF in func and +1.1 ps in shift (scan_in[4] into u_slice_0); port skew 48.2 ps; clock slew 34.4 ps; worst slew 314.4 ps; IR 1.94%; 415.2 mW; DRC LVS and routing clean
+ci_8b2b174,both,5a6812a,CI,,,,,,,,.ci/run with make -j3 --output-sync=target test in a clean clone of 8b2b174 (records of the fifth rebuild) with an empty HOME: passed in 711 s
