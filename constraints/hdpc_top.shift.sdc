@@ -7,6 +7,16 @@ create_clock -name clk_reg -period 10000 [get_ports clk_reg]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Hold at the partitions' inputs. Their timing views leave out the partition's own 5% early and late derates, so
+# they ask less hold than the partition does; at the partition's inputs that share was up to 24.2 ps at FF and up
+# to 41.2 ps at SS (fifth rebuild's partition, release_slice_5), where flat hold at the partitions' inputs had 45.0 ps
+# or more at SS (release_flat_5). Give the
+# checks at the views' clock pins 25 ps more hold uncertainty. Flat timing reads the partitions as netlists with
+# their own derates, has no view cell, and keeps the 8 ps.
+if {[llength [get_lib_cells -quiet */hdpc_slice]] > 0} {
+  set_clock_uncertainty -hold 33 [get_pins u_slice_*/clk]
+}
+
 # Hold the scan enable high, so that only shift paths are timed.
 set_case_analysis 1 [get_ports scan_en]
 

@@ -25,6 +25,16 @@ if {$source eq "routed"} {
 set ::slice_timing_view 1
 set ::clock_tree_built 1
 read_sdc constraints/hdpc_slice.func.sdc
+
+# Characterise the view at the clock edge that the top delivers, not at an ideal one: the view's arcs and checks
+# are tables over the data pins' slew and load only, and the clock pin's slew is fixed here. An ideal edge made the
+# fast view ask about 5 ps less hold at the inputs and give about 5 ps less clock-to-output. The figures are the
+# slew of the top's tree at the partitions' clk pins on the fifth rebuild's top (release_top_6): 69.1 to 70.4 ps
+# at SS, 46.7 to 47.6 at TT and 35.2 to 36.1 at FF. The top's clock report prints the slew it now delivers.
+set clock_slew [dict get {slow 70 typical 48 fast 36} $corner]
+set_input_transition $clock_slew [get_ports clk]
+puts "clock pin slew for the view, $corner corner: $clock_slew ps"
+
 set insertion [mean_clock_arrival clk]
 puts [format "mean clock arrival at the registers, %s corner: %.1f ps" $corner $insertion]
 

@@ -100,8 +100,12 @@ proc report_clock_arrivals {title interface} {
     for {set slice 0} {$slice < 8} {incr slice} {
       set pin_time [clock_pin_arrival u_slice_$slice/clk $corner]
       set registers [expr {$pin_time + [dict get $slice_insertion $corner]}]
-      puts [format "    u_slice_%d/clk %6.1f + view %5.1f = registers %6.1f; interface registers minus partition %+6.1f" \
-        $slice $pin_time [dict get $slice_insertion $corner] $registers [expr {$mean_near - $registers}]]
+      # The pin's rising slew: the largest over both corners for slow, the smallest for fast. The views are
+      # characterised at 70 ps (SS) and 36 ps (FF) at this pin.
+      set property [expr {$corner eq "slow" ? "slew_max_rise" : "slew_min_rise"}]
+      set slew [get_property [get_pins u_slice_$slice/clk] $property]
+      puts [format "    u_slice_%d/clk %6.1f + view %5.1f = registers %6.1f; interface registers minus partition %+6.1f; slew %.1f" \
+        $slice $pin_time [dict get $slice_insertion $corner] $registers [expr {$mean_near - $registers}] $slew]
     }
   }
 }
