@@ -165,7 +165,11 @@ FF      0.77 V, 0 C    193.7           173.4 to 246.5        204.0              
 
 The insertion is the mean clock arrival at the partition's registers from its ``clk`` pin, as the views give it, and
 the clock tree path runs from the Liberty's minimum to its maximum. The views are written without a driver on
-``clk``. The partition's own sign-off, with a ``BUFx4f_ASAP7_75t_R`` on ``clk``, gives the arrival in the fifth
+``clk``. The table's views were written with an ideal edge on ``clk``; the flow now writes each view at the edge
+that the top's tree delivers at the partitions' ``clk`` pins, 70 ps at SS, 48 ps at TT and 36 ps at FF (measured
+on the fifth rebuild's top, release_top_6), since the views' arcs and checks are tables over the data pins only.
+On the fifth rebuild's partition that edge put about 5 ps on the FF view's clock-to-output and on its hold checks.
+Deliver ``clk`` with an edge near those figures, or write the views again at yours. The partition's own sign-off, with a ``BUFx4f_ASAP7_75t_R`` on ``clk``, gives the arrival in the fifth
 column, a clock skew of 56.3 ps, a port skew of 21.6 ps at SS and a clock slew of 39.2 ps at TT.
 
 .. figure-source: build/signoff/hdpc_top/report.json (top_signoff_8)
@@ -383,12 +387,14 @@ each fix has been seen to pass on one layout, not yet in one clean rebuild. The 
 
 Other weaknesses that you should know:
 
-* The partition's views are optimistic for hold at its inputs. On the fifth rebuild the FF view asked 20.7 ps less
-  hold at ``u_slice_1/ld_row[3]`` than the partition itself does with the 35 ps clock edge that the top delivers at
-  its ``clk`` pin: 5.6 ps because the views take that edge as ideal, and 15.1 ps because their checks leave out the
-  5% early and late derates of the partition's SDC. Flat timing
-  failed hold there by 5.9 ps while the top read +10.9 ps on the views. Time the partition's input hold flat, or
-  keep more than 21 ps of hold margin at its pins when you time against the views.
+* The partition's views leave out its own 5% early and late derates, so they ask less hold at its inputs than the
+  partition does: on the fifth rebuild's partition that share was up to 24.2 ps at FF and up to 41.2 ps at SS over
+  its 182 inputs, and with the then ideal clock edge (5.6 ps more) flat timing failed hold at ``u_slice_1/ld_row[3]``
+  by 5.9 ps while the top read +10.9 ps on the views. The top's SDCs now give the checks at the views' ``clk`` pins
+  33 ps of hold uncertainty in place of 8, only when the partition is read as its view; on that top the path then
+  read -14.1 ps, for the top's ECO to repair. At SS the share is not covered, where flat hold at the partitions'
+  inputs had 45.0 ps or more (release_flat_5). Keep that margin when you time against the views, and time the
+  partition's inputs flat as well. A clean rebuild with the margin has not yet been judged by flat timing.
 
 * Timing, power and drop rest on the SRAMs' typical-only views and estimated power (see SRAMs).
 * Figures at the top rest on the partition's views. Flat timing with both netlists and their parasitics stands

@@ -540,6 +540,28 @@ shift (``scan_in[4]`` into ``u_slice_0``), port skew 48.2 ps against 50 at SS, c
 threads, beside the partition experiment and CI. So the top flow held on a third rebuilt partition, with margins of
 1.8 ps of port skew and 1.1 ps of shift hold; the views' hold optimism above is not in these figures.
 
+**The views' hold margin (view_hold_margin).** Measured in OpenROAD on release_slice_5's routed database at each
+of its 182 inputs (clocks left out), as the change in the input's worst hold slack when the SDC's derates are unset:
+the derates' share was 22.8 ps on average and up to 24.2 ps at FF (``ul_chunk[0]``, ``scan_in[3]``, the top
+``ld_data`` bits), and 37.7 ps on average and up to 41.2 ps at SS. Since the partition's budgets count from its
+registers' clock, setting a 35 ps edge on ``clk`` in the partition alone moved those slacks by 0.5 ps at most; in the
+view it moved the clock-to-output of ``cand_valid`` from 268.5 to 273.9 ps and the hold checks by about as much. On
+release_top_6 the top's tree delivers 69.1 to 70.4 ps at the partitions' ``clk`` pins at SS, 46.7 to 47.6 ps at TT
+and 35.2 to 36.1 ps at FF. A hold uncertainty of 30 ps set on ``u_slice_*/clk`` took the place of the clock's 8 ps in
+the view's check at ``u_slice_1/ld_row[3]`` (slack +10.9 to -11.1 ps), so OpenSTA applies a pin's hold uncertainty
+at a view's checks. The flow now (commit 93faeba):
+
+- writes each view with ``set_input_transition`` on ``clk`` at 70, 48 and 36 ps (SS, TT, FF);
+- gives the checks at ``u_slice_*/clk`` a hold uncertainty of 33 ps (8 plus 25 for the derates) in both top SDCs,
+  only where the partition is read as its view, so that flat timing, which has the partition's own derates, keeps
+  8 ps. With the new SDC on release_top_6, the path through ``u_slice_1/ld_row[3]`` reads -14.1 ps at FF, and 44
+  endpoints miss hold at FF, for the top's ECO to repair;
+- prints the slew at each partition's ``clk`` pin in the top's clock report.
+
+The SS share, up to 41.2 ps, is not covered by the 25 ps: flat hold at the partitions' inputs had 45.0 ps or more at
+SS on release_flat_5. The check derate tried before was not taken, since a factor on the check's value gives least
+margin where the requirement is small, while the derates' share is largest there.
+
 Memory
 ------
 

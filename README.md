@@ -42,7 +42,9 @@ runs in two passes, the second on the first one's extracted wires, and moves a r
 the nearest leaf of its clock; on that rebuild's routed database it passed parasitics, slack, clocks and electrical
 with setup +10.7 ps and hold +9.8 ps (eco_two_pass). The fifth rebuild's flat timing also showed the partition's
 views asking 21 ps less hold at the `ld` inputs than the partition itself, since they leave out its derates and its
-clock edge (flat hold -5.9 ps); that is open.
+clock edge (flat hold -5.9 ps). The views are now written at the clock edge that the top delivers, and the top's
+SDCs give the checks at the views' clock pins 25 ps more hold uncertainty for the derates (93faeba); a clean rebuild
+has not yet been judged with them.
 The partition's port budgets were rebudgeted once from flat timing
 (runs/rebudget.rst). The RTL is frozen at commit 4a7c7f9, with the top's scan ports widened after it at 5a6812a
 (runs/rtl_freeze.rst). Each figure below names the run that made it; the Release rebuild table gives the
@@ -207,11 +209,14 @@ Open:
   0.7 ps; the two-pass ECO with the clock pin move passed those checks on its routed database (eco_two_pass), and is
   committed. A clean rebuild that passes at both levels, `--release` at both, the hand-off manifest and the tag
   remain.
-- On the fifth rebuild the partition's FF view asks 20.7 ps less hold at `u_slice_1/ld_row[3]` than the partition
-  itself does with the 35 ps clock edge that the top delivers (5.6 ps from the edge, which the views take as ideal,
-  15.1 ps from the 5% derates of the partition's SDC, which the views' checks leave out), and flat timing failed hold there by 5.9 ps where the top read +10.9 ps
-  (runs/release_1_0.rst, Fifth rebuild). The top's hold margin of 10 ps on the views does not cover it. An early check derate of 1.1 on
-  the views' cell, tried in OpenROAD on that top and not yet in the flow, read -3.5 ps on the same path.
+- On the fifth rebuild the partition's FF view asked 20.7 ps less hold at `u_slice_1/ld_row[3]` than the partition
+  itself does with the 35 ps clock edge that the top delivers (5.6 ps from the edge, which the views took as ideal,
+  15.1 ps from the 5% derates of the partition's SDC, which the views' checks leave out), and flat timing failed hold
+  there by 5.9 ps where the top read +10.9 ps (runs/release_1_0.rst, Fifth rebuild). Over the partition's 182 inputs
+  the derates' share was up to 24.2 ps at FF and 41.2 ps at SS. The views are now written at the top's edge (70, 48
+  and 36 ps at SS, TT and FF), and the top's SDCs give the checks at the views' clock pins 33 ps of hold uncertainty
+  in place of 8 (93faeba; on that top the path then reads -14.1 ps, for the ECO to repair). The SS share is left to
+  the 45 ps that flat hold had there. Whether a clean rebuild with this passes flat timing is open.
 - The fifth rebuild's top (release_top_6_signoff) passed with thin margins: port skew 48.2 ps against 50, hold
   +1.1 ps at FF in shift mode on `scan_in[4]` into `u_slice_0`, worst slew 314.4 ps against 320.
 - The flow does not repeat bit for bit, so each rebuild gives a slightly different layout, and the partition's
