@@ -87,3 +87,4 @@ ci_13c2374,both,5a6812a,CI,,,,,,,,.ci/run with make -j3 --output-sync=target tes
 release_top_6_signoff,hdpc_top,5a6812a,sign-off,8.1,0,1.1,,0,205077,,whole sign-off of release_top_6 by hand without --record (105 min on 4 threads): SIGNOFF FAIL on levels only (the partition failed); rebuilt passes; hold +5.3 ps at FF in func and +1.1 ps in shift (scan_in[4] into u_slice_0); port skew 48.2 ps; clock slew 34.4 ps; worst slew 314.4 ps; IR 1.94%; 415.2 mW; DRC LVS and routing clean
 ci_8b2b174,both,5a6812a,CI,,,,,,,,.ci/run with make -j3 --output-sync=target test in a clean clone of 8b2b174 (records of the fifth rebuild) with an empty HOME: passed in 711 s
 view_hold_margin,hdpc_top,5a6812a,SDC check,,,-14.1,,,,,"share of the partition's 5% derates in the hold slack at its 182 inputs on release_slice_5: up to 24.2 ps at FF and 41.2 ps at SS; top's clock edge at the partition clk pins on release_top_6: 69.1-70.4 ps SS / 46.7-47.6 TT / 35.2-36.1 FF; new top SDC (33 ps hold uncertainty at u_slice_*/clk) on release_top_6: u_slice_1/ld_row[3] hold -14.1 ps at FF (old +10.9; flat -5.9); 44 hold endpoints under 0 at FF"
+ci_93faeba,both,5a6812a,CI,,,,,,,,.ci/run with make -j3 --output-sync=target test in a clean clone of 93faeba (views at the top's clock edge and the top's hold uncertainty at the views' clock pins) with an empty HOME: passed in 844 s beside the sixth rebuild's partition
