@@ -351,6 +351,35 @@ if {[file exists $reroute_file]} {
     puts "net [$net getName] of $pin routed again"
   }
 }
+# Route again each signal net that the source database's last detailed route left in a violation. On the sixth
+# rebuild the first pass's route ended with two M3 spacing violations between a clock root net, which it had not
+# touched, and VSS, and a net that the ECO does not touch is otherwise never routed again.
+set source_drc [dict get {6_final 5_2_route_drc.rpt 7_eco_1 7_eco_1_drc.rpt} $eco_source]
+if {![file exists $slice_build/$source_drc]} {
+  error "DRC report $slice_build/$source_drc of $eco_source not found"
+}
+set handle [open $slice_build/$source_drc]
+set drc_nets [dict create]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+  dict set drc_nets $name 1
+}
+close $handle
+foreach name [dict keys $drc_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "net $name of $source_drc not found"
+  }
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  puts "net [$net getName] in a violation of $source_drc routed again"
+}
+
 global_route -end_incremental
 
 set route_log $slice_build/${eco_out}_route.log
@@ -370,6 +399,11 @@ if {[catch {tee -file $route_log [list detailed_route -output_drc $slice_build/$
   puts "ECO_RETRY: detailed route stopped at [lindex $pins 1]"
   exit 1
 }
+
+# the violations that the route leaves, which the sign-off's DRC and routing checks judge
+set handle [open $slice_build/${eco_out}_drc.rpt]
+puts "violations left by the ECO's detailed route: [regexp -all {violation type:} [read $handle]]"
+close $handle
 
 # fill and connect the supplies again
 filler_placement {FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
