@@ -351,9 +351,11 @@ if {[file exists $reroute_file]} {
     puts "net [$net getName] of $pin routed again"
   }
 }
-# Route again each signal net that the source database's last detailed route left in a violation. On the sixth
-# rebuild the first pass's route ended with two M3 spacing violations between a clock root net, which it had not
-# touched, and VSS, and a net that the ECO does not touch is otherwise never routed again.
+# Route again each signal net that the source database's last detailed route left in a violation, without its
+# non-default rule. On the sixth rebuild the first pass's route ended with two M3 spacing violations between the
+# staging clock's root net, which it had not touched, and VSS: the net keeps the tree's double spacing, and it
+# reaches the input of a level-1 clock buffer under the via stack of a VSS strap. Routed again with its rule, it
+# met the same two violations for 16 iterations. A net that the ECO does not touch is otherwise never routed again.
 set source_drc [dict get {6_final 5_2_route_drc.rpt 7_eco_1 7_eco_1_drc.rpt} $eco_source]
 if {![file exists $slice_build/$source_drc]} {
   error "DRC report $slice_build/$source_drc of $eco_source not found"
@@ -377,7 +379,13 @@ foreach name [dict keys $drc_nets] {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  puts "net [$net getName] in a violation of $source_drc routed again"
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    $net setNonDefaultRule NULL
+    puts "net [$net getName] in a violation of $source_drc routed again without its rule [$rule getName]"
+  } else {
+    puts "net [$net getName] in a violation of $source_drc routed again"
+  }
 }
 
 global_route -end_incremental
