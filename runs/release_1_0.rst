@@ -562,6 +562,41 @@ The SS share, up to 41.2 ps, is not covered by the 25 ps: flat hold at the parti
 SS on release_flat_5. The check derate tried before was not taken, since a factor on the check's value gives least
 margin where the requirement is small, while the derates' share is largest there.
 
+Sixth rebuild (release_slice_6)
+-------------------------------
+
+A fresh clone of commit 8ff116e with an empty ``build/``, ``make -k -j2 signoff FLAT_JOBS=2``, started at 05:36 UTC.
+The views' fix (93faeba, the top's clock edge in the views and the top's hold uncertainty at their clock pins) was
+pulled into the clone at 05:55, while the partition was still in placement and before any stage that reads it ran.
+
+**The partition's ECO left two violations.** The partition's global route read -145.5 ps of setup after repair
+(-47.5 ps in the fifth rebuild), and the first ECO pass routed 1,126 nets again and moved five clock pins of the
+staging registers to a nearer leaf. Its detailed route ended after 24 iterations with two M3 spacing violations
+between ``clknet_0_u_load/staging_clk``, the staging clock's root net, and VSS, at (58.01, 68.56) and
+(58.01, 69.10) um: that net keeps the tree's double-spacing rule and reaches the input of the level-1 buffer
+``clkbuf_3_3_0_u_load/staging_clk`` under a VSS strap's via stack. The first pass does not touch the net, and the
+second pass, which routes only the nets it changes, ended its route with the same two violations at iteration 16.
+That second pass was stopped, and the ECO now routes again each signal net that the source database's last route
+left in a violation (f2df877); routed again with its rule, the net met the same two violations for 16 more
+iterations, so the ECO also takes a non-default rule off such a net (f08dd9a). With that, the second pass was run
+by hand on the first pass's result in the same build (17 min) and its route ended clean at iteration 5. The first
+pass is the same under the new script, since the route it starts from (``5_2_route_drc.rpt``) has no violation;
+``make`` was then started again (08:51 UTC, with ``SIGNOFF_THREADS=10``) and went on from the views. So the
+partition is what a clean rebuild of f08dd9a gives, if the flow repeats at its fixed thread counts, but it does not
+come from one uninterrupted run.
+
+**The partition passed its whole sign-off** (release_slice_6_signoff, ``--record``, 8 min on 10 threads):
+
+.. code-block:: text
+
+   SIGNOFF PASS hdpc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +15.4 ps at SS (the second pass estimated +15.2), hold +10.0 ps at FF, clock slew 39.7 ps at TT, clock skew
+75.7 ps, port skew 33.1 ps, worst slew 315.5 ps at FF against 320, 25,526 cells, IR 0.374%, 50.3 mW, DRC and
+routing clean. Scan shift passed on all eight chains, and the floorplan and four-state reset checks passed. Its
+views, written at the top's clock edge (mean insertion 344.8, 256.1 and 207.0 ps at SS, TT and FF), and its plain
+SDCs were committed (752c7db) before the top's sign-off.
+
 Memory
 ------
 

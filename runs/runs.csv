@@ -88,3 +88,5 @@ release_top_6_signoff,hdpc_top,5a6812a,sign-off,8.1,0,1.1,,0,205077,,whole sign-
 ci_8b2b174,both,5a6812a,CI,,,,,,,,.ci/run with make -j3 --output-sync=target test in a clean clone of 8b2b174 (records of the fifth rebuild) with an empty HOME: passed in 711 s
 view_hold_margin,hdpc_top,5a6812a,SDC check,,,-14.1,,,,,"share of the partition's 5% derates in the hold slack at its 182 inputs on release_slice_5: up to 24.2 ps at FF and 41.2 ps at SS; top's clock edge at the partition clk pins on release_top_6: 69.1-70.4 ps SS / 46.7-47.6 TT / 35.2-36.1 FF; new top SDC (33 ps hold uncertainty at u_slice_*/clk) on release_top_6: u_slice_1/ld_row[3] hold -14.1 ps at FF (old +10.9; flat -5.9); 44 hold endpoints under 0 at FF"
 ci_93faeba,both,5a6812a,CI,,,,,,,,.ci/run with make -j3 --output-sync=target test in a clean clone of 93faeba (views at the top's clock edge and the top's hold uncertainty at the views' clock pins) with an empty HOME: passed in 844 s beside the sixth rebuild's partition
+release_slice_6,hdpc_slice,5a6812a,route,15.2,,10.0,,0,19917,,sixth rebuild's partition (8ff116e with 93faeba pulled in before its views) in 3 h 24 min: global route -145.5 ps after repair; first ECO pass routed 1126 nets again and moved 5 clock pins and its route left 2 M3 spacing violations between clknet_0_u_load/staging_clk and VSS; second pass run by hand with f08dd9a (that net routed again without its non-default rule): 0 violations; estimate +15.2 ps setup and +10.0 ps hold
+release_slice_6_signoff,hdpc_slice,5a6812a,sign-off,15.4,0,10.0,0,0,19917,25526,whole sign-off of release_slice_6 with --record (8 min on 10 threads): SIGNOFF PASS; clock slew 39.7 ps at TT; clock skew 75.7 ps; port skew 33.1 ps; worst slew 315.5 ps at FF; IR 0.374%; 50.3 mW; scan shift 8 chains PASS

@@ -89,6 +89,8 @@ empty build/:
 | release_scan_5 | scan shift of the fifth rebuild | SCAN SHIFT PASS at both levels | 8 partition chains; all eleven top chains (2,819 s) |
 | release_flat_5 | flat timing of the fifth rebuild | FLAT TIMING FAIL | setup -14.9 ps inside `u_slice_5` (the partition's miss); hold -5.9 ps at FF on `u_slice_1`'s `ld` inputs, where the views read +10.9 ps; shift runs stopped for memory |
 | eco_two_pass | release_slice_5's routed database through the two-pass partition ECO with the clock pin move (committed) | SIGNOFF PARTIAL: parasitics, slack, clocks and electrical pass | setup +10.7 ps at SS (estimate +15.6), hold +9.8 ps at FF, clock slew 28.4 ps, worst slew 304.2 ps |
+| release_slice_6 | sixth rebuild (commit 8ff116e, with 93faeba taken in before its views): partition flow; the ECO's second pass run again by hand on the first pass's result with f08dd9a, after the first pass left two spacing violations on a clock root net | built in 3 h 24 min | global route -145.5 ps after repair; 1,126 nets routed again by the first pass; second-pass estimate +15.2 ps setup, +10.0 ps hold; 0 router violations; views committed (752c7db) |
+| release_slice_6_signoff | whole sign-off of release_slice_6 (`--record`, 8 min on 10 threads) | SIGNOFF PASS | setup +15.4 ps at SS, hold +10.0 ps at FF, clock slew 39.7 ps, clock skew 75.7 ps, port skew 33.1 ps, worst slew 315.5 ps at FF, 25,526 cells, IR 0.374%, 50.3 mW, DRC and routing clean; scan shift 8 chains PASS |
 
 `make -k -j2 signoff FLAT_JOBS=2` took 3 h 20 min to the top's failed sign-off in the first rebuild and 3 h 39 min
 in the third, the partition's sign-off and scan shift running beside the top's flow. The fourth stopped twice (a
