@@ -188,6 +188,20 @@ repair_clock_nets
 estimate_parasitics -placement
 report_clock_arrivals "after moving the late leaves" $interface
 
+# Drive each partition's clock pin from a buffer beside it. The views are written at the edge that a BUFx2 beside
+# the pin gives (70 ps at SS, 36 ps at FF on the fifth rebuild's top, where every pin had its delay buffer). On the
+# sixth rebuild the end pairs came out late, got no delay buffer, and a long-wire buffer 190 um away drove two
+# partitions' pins at 265 to 301 ps of slew at SS and 261 to 298 ps at FF.
+for {set slice 0} {$slice < 8} {incr slice} {
+  set pin [get_pins u_slice_$slice/clk]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name slice_clock_driver_$slice -net_name slice_clock_driver_net_$slice
+}
+estimate_parasitics -placement
+puts "partition clock pin drivers: 8"
+
 # The tree builder balances the partitions by their Liberty's max_clock_tree_path (356 ps at SS), not by the
 # mean insertion to their registers (the .latency file), and the long-wire repair makes the end pairs' pins
 # about 110 ps later than the centre pairs'. Delay each early partition pin, a buffer a round, until all lie
