@@ -597,6 +597,21 @@ routing clean. Scan shift passed on all eight chains, and the floorplan and four
 views, written at the top's clock edge (mean insertion 344.8, 256.1 and 207.0 ps at SS, TT and FF), and its plain
 SDCs were committed (752c7db) before the top's sign-off.
 
+**The top's first run: slow edges at four partition clock pins.** The top flow started on release_slice_6's views
+at 09:01 UTC. Its clock report, which now prints the slew at each partition's ``clk`` pin, read 265 to 273 ps at
+SS after the tree at ``u_slice_0``, ``_1``, ``_6`` and ``_7`` (80 to 105 ps at the others), and on the routed top
+(``6_final`` with its extracted wires, read in OpenROAD) 264.0 to 300.6 ps at SS and 260.2 to 297.7 ps at FF there,
+against 40.6 to 80.6 ps at the centre four. The end pairs had come out of the tree about 110 ps later than the
+centre pairs, so the balancing step gave them no delay buffer, and one long-wire buffer (``wire13197``, a
+``BUFx16f_ASAP7_75t_SL`` about 190 um north of the pins) drove both ``u_slice_0/clk`` and ``u_slice_1/clk``. On the
+fifth rebuild's top every partition pin had a ``BUFx2`` delay buffer beside it and read 69 to 70 ps at SS, and
+the views are now written at that edge; at 300 ps the views' clock arcs and hold checks would be several tens of
+ps off at those four partitions. The flow now puts a ``BUFx2_ASAP7_75t_L`` beside each partition's clock pin
+before the balancing step (938b49a). Run alone on this rebuild's scan database, the tree stage then read 80.1 to
+80.6 ps at SS and 40.4 to 40.8 ps at FF at all eight pins on estimated wires, and the pins' arrivals at SS within
+11 ps of each other (24 delay buffers, against 20). The first top run was stopped in its first ECO at 09:41, the
+fix pulled into the clone, and ``make`` started again; the top was built again from its tree stage.
+
 Memory
 ------
 
