@@ -91,3 +91,4 @@ ci_93faeba,both,5a6812a,CI,,,,,,,,.ci/run with make -j3 --output-sync=target tes
 release_slice_6,hdpc_slice,5a6812a,route,15.2,,10.0,,0,19917,,sixth rebuild's partition (8ff116e with 93faeba pulled in before its views) in 3 h 24 min: global route -145.5 ps after repair; first ECO pass routed 1126 nets again and moved 5 clock pins and its route left 2 M3 spacing violations between clknet_0_u_load/staging_clk and VSS; second pass run by hand with f08dd9a (that net routed again without its non-default rule): 0 violations; estimate +15.2 ps setup and +10.0 ps hold
 release_slice_6_signoff,hdpc_slice,5a6812a,sign-off,15.4,0,10.0,0,0,19917,25526,whole sign-off of release_slice_6 with --record (8 min on 10 threads): SIGNOFF PASS; clock slew 39.7 ps at TT; clock skew 75.7 ps; port skew 33.1 ps; worst slew 315.5 ps at FF; IR 0.374%; 50.3 mW; scan shift 8 chains PASS
 slice_clock_slew,hdpc_top,5a6812a,CTS,,,,,,,,"sixth rebuild top first run (6_final extracted): slew at u_slice_0/1/6/7 clk 264.0-300.6 ps SS and 260.2-297.7 FF (one long-wire BUFx16f 190 um away drove u_slice_0 and _1); centre four 40.6-80.6; with a BUFx2 beside each partition clock pin before balancing (938b49a) the tree stage alone on the same scan database read 80.1-80.6 ps SS and 40.4-40.8 FF at all eight on estimated wires; first run stopped in its first ECO"
+ci_e6cfab1,both,5a6812a,CI,,,,,,,,.ci/run with make -j3 --output-sync=target test in a clean clone of e6cfab1 (ECO reroute of nets left in violations and the partition clock pin drivers) with an empty HOME: passed in 891 s beside the sixth rebuild's top flow
