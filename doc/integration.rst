@@ -169,7 +169,9 @@ the clock tree path runs from the Liberty's minimum to its maximum. The views ar
 that the top's tree delivers at the partitions' ``clk`` pins, 70 ps at SS, 48 ps at TT and 36 ps at FF (measured
 on the fifth rebuild's top, release_top_6), since the views' arcs and checks are tables over the data pins only.
 On the fifth rebuild's partition that edge put about 5 ps on the FF view's clock-to-output and on its hold checks.
-Deliver ``clk`` with an edge near those figures, or write the views again at yours. The partition's own sign-off, with a ``BUFx4f_ASAP7_75t_R`` on ``clk``, gives the arrival in the fifth
+Deliver ``clk`` with an edge near those figures, or write the views again at yours. The top's flow drives each
+partition's ``clk`` pin from a ``BUFx2_ASAP7_75t_L`` beside it for that reason; without it, on the sixth rebuild's
+first top run, one long-wire buffer drove two partitions' pins at up to 300.6 ps (slice_clock_slew). The partition's own sign-off, with a ``BUFx4f_ASAP7_75t_R`` on ``clk``, gives the arrival in the fifth
 column, a clock skew of 56.3 ps, a port skew of 21.6 ps at SS and a clock slew of 39.2 ps at TT.
 
 .. figure-source: build/signoff/hdpc_top/report.json (top_signoff_8)
