@@ -25,7 +25,7 @@ foot of the spine, and the bottom of pair 0 on either side.*
 
 **Status: both levels signed off on the closure builds; release 1.0 not yet tagged.** The release asks for one
 clean rebuild (`make -k -j2 signoff FLAT_JOBS=2` from an empty build/) that passes at both levels, then
-`signoff run --release` at both. Five such rebuilds have run (runs/release_1_0.rst), and each missed, because the
+`signoff run --release` at both. Six such rebuilds have run (runs/release_1_0.rst); five missed, and the sixth is not yet judged, because the
 flow does not repeat bit for bit and each layout lands a little differently: the first missed the top's clock
 port skew (51.1 ps against 50), fixed in the top's second ECO (91da942); the second missed the partition's setup by
 3.3 ps, fixed by a 15 ps setup margin in the partition's ECO (593230d); the third passed the partition's whole
@@ -43,8 +43,15 @@ the nearest leaf of its clock; on that rebuild's routed database it passed paras
 with setup +10.7 ps and hold +9.8 ps (eco_two_pass). The fifth rebuild's flat timing also showed the partition's
 views asking 21 ps less hold at the `ld` inputs than the partition itself, since they leave out its derates and its
 clock edge (flat hold -5.9 ps). The views are now written at the clock edge that the top delivers, and the top's
-SDCs give the checks at the views' clock pins 25 ps more hold uncertainty for the derates (93faeba); a clean rebuild
-has not yet been judged with them.
+SDCs give the checks at the views' clock pins 25 ps more hold uncertainty for the derates (93faeba). In the sixth
+rebuild the partition's ECO left two spacing violations on a clock root net that it had not touched; the ECO now
+routes again, without its non-default rule, each net that the previous route left in a violation (f08dd9a), and
+with its second pass run again by hand the partition passed its whole sign-off (release_slice_6_signoff, setup
++15.4 ps, hold +10.0 ps). That rebuild's first top run drove four partition clock pins at up to 300.6 ps of slew
+from one long-wire buffer, against the 70 ps the views are written at; the top's tree now puts a BUFx2 beside each
+partition's clock pin (938b49a), and the top was being built again from its tree when this was written, so its
+sign-off and the rebuild's flat timing are not yet recorded, and the rebuild, stopped and restarted twice, does
+not count as one uninterrupted run.
 The partition's port budgets were rebudgeted once from flat timing
 (runs/rebudget.rst). The RTL is frozen at commit 4a7c7f9, with the top's scan ports widened after it at 5a6812a
 (runs/rtl_freeze.rst). Each figure below names the run that made it; the Release rebuild table gives the
@@ -91,6 +98,8 @@ empty build/:
 | eco_two_pass | release_slice_5's routed database through the two-pass partition ECO with the clock pin move (committed) | SIGNOFF PARTIAL: parasitics, slack, clocks and electrical pass | setup +10.7 ps at SS (estimate +15.6), hold +9.8 ps at FF, clock slew 28.4 ps, worst slew 304.2 ps |
 | release_slice_6 | sixth rebuild (commit 8ff116e, with 93faeba taken in before its views): partition flow; the ECO's second pass run again by hand on the first pass's result with f08dd9a, after the first pass left two spacing violations on a clock root net | built in 3 h 24 min | global route -145.5 ps after repair; 1,126 nets routed again by the first pass; second-pass estimate +15.2 ps setup, +10.0 ps hold; 0 router violations; views committed (752c7db) |
 | release_slice_6_signoff | whole sign-off of release_slice_6 (`--record`, 8 min on 10 threads) | SIGNOFF PASS | setup +15.4 ps at SS, hold +10.0 ps at FF, clock slew 39.7 ps, clock skew 75.7 ps, port skew 33.1 ps, worst slew 315.5 ps at FF, 25,526 cells, IR 0.374%, 50.3 mW, DRC and routing clean; scan shift 8 chains PASS |
+| slice_clock_slew | sixth rebuild's first top run, stopped in its first ECO | not signed off | partition clock pins of `u_slice_0`, `_1`, `_6`, `_7` at 264.0 to 300.6 ps at SS on the routed top (one long-wire buffer drove two of them); with a BUFx2 beside each pin (938b49a) the tree stage read 80 ps at SS at all eight |
+| release_top_7 | sixth rebuild: top flow again from its tree on release_slice_6's views (938b49a) | running when this was written | global route +10.6 ps setup and +10.0 ps hold after repair, partition clock pins at 81 to 82 ps (SS) and 41 to 42 ps (FF) on estimated wires |
 
 `make -k -j2 signoff FLAT_JOBS=2` took 3 h 20 min to the top's failed sign-off in the first rebuild and 3 h 39 min
 in the third, the partition's sign-off and scan shift running beside the top's flow. The fourth stopped twice (a
@@ -209,8 +218,11 @@ Open:
   the tree: leaves of at most ten registers within 30 um (committed after cts_cluster, whose partial sign-off passed
   with clock slew 40.8 ps). The fifth rebuild's partition missed setup by 17.0 ps, hold by 2.7 ps and clock slew by
   0.7 ps; the two-pass ECO with the clock pin move passed those checks on its routed database (eco_two_pass), and is
-  committed. A clean rebuild that passes at both levels, `--release` at both, the hand-off manifest and the tag
-  remain.
+  committed. The sixth rebuild's partition passed its whole sign-off after its ECO's second pass was run again with
+  the reroute of nets left in violations (f08dd9a); its top, built again from the tree with a driver beside each
+  partition clock pin (938b49a), was not yet signed off or timed flat when this was written. A clean,
+  uninterrupted rebuild that passes at both levels, `--release` at both, the hand-off manifest and the tag remain.
+  `--release` also fails while any pending row stands, and budget_legs is one.
 - On the fifth rebuild the partition's FF view asked 20.7 ps less hold at `u_slice_1/ld_row[3]` than the partition
   itself does with the 35 ps clock edge that the top delivers (5.6 ps from the edge, which the views took as ideal,
   15.1 ps from the 5% derates of the partition's SDC, which the views' checks leave out), and flat timing failed hold
@@ -218,7 +230,9 @@ Open:
   the derates' share was up to 24.2 ps at FF and 41.2 ps at SS. The views are now written at the top's edge (70, 48
   and 36 ps at SS, TT and FF), and the top's SDCs give the checks at the views' clock pins 33 ps of hold uncertainty
   in place of 8 (93faeba; on that top the path then reads -14.1 ps, for the ECO to repair). The SS share is left to
-  the 45 ps that flat hold had there. Whether a clean rebuild with this passes flat timing is open.
+  the 45 ps that flat hold had there. Whether a rebuild with this passes flat timing is open. The views' edge holds
+  only where the top drives each partition's clock pin from beside it: on the sixth rebuild's first top run four
+  pins read up to 300.6 ps at SS (slice_clock_slew), fixed in the top's tree (938b49a).
 - The fifth rebuild's top (release_top_6_signoff) passed with thin margins: port skew 48.2 ps against 50, hold
   +1.1 ps at FF in shift mode on `scan_in[4]` into `u_slice_0`, worst slew 314.4 ps against 320.
 - The flow does not repeat bit for bit, so each rebuild gives a slightly different layout, and the partition's
