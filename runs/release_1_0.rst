@@ -612,6 +612,16 @@ before the balancing step (938b49a). Run alone on this rebuild's scan database, 
 11 ps of each other (24 delay buffers, against 20). The first top run was stopped in its first ECO at 09:41, the
 fix pulled into the clone, and ``make`` started again; the top was built again from its tree stage.
 
+**The top built again (release_top_7).** From its tree stage at 09:41 UTC to its GDS and extraction at 11:14: after
+the tree all eight partition clock pins read 81 to 82 ps at SS and 41 to 42 ps at FF on estimated wires; global
+route +10.6 ps setup and +10.0 ps hold after repair (the hold including the 25 ps at the views' clock pins); the
+first ECO's route stopped once on a pin without an access point (DRT-1231) and ran clean on its retry, with an
+estimate of +20.6 ps and +10.0 ps; the second ECO added 10 port skew buffers and estimated +20.6 ps and +10.0 ps,
+with a clean route. ``make`` then started the top's whole sign-off (``--record``, 10 threads) and its scan shift;
+``make`` and the scan shift were stopped so that flat timing (func at SS and FF, two runs) could run beside the
+sign-off in memory. When this record was written the sign-off had passed ``lock`` and ``rebuilt`` and was still
+running, as was flat timing; neither verdict is recorded here, and the top's scan shift of this rebuild has not run.
+
 Memory
 ------
 

@@ -92,3 +92,4 @@ release_slice_6,hdpc_slice,5a6812a,route,15.2,,10.0,,0,19917,,sixth rebuild's pa
 release_slice_6_signoff,hdpc_slice,5a6812a,sign-off,15.4,0,10.0,0,0,19917,25526,whole sign-off of release_slice_6 with --record (8 min on 10 threads): SIGNOFF PASS; clock slew 39.7 ps at TT; clock skew 75.7 ps; port skew 33.1 ps; worst slew 315.5 ps at FF; IR 0.374%; 50.3 mW; scan shift 8 chains PASS
 slice_clock_slew,hdpc_top,5a6812a,CTS,,,,,,,,"sixth rebuild top first run (6_final extracted): slew at u_slice_0/1/6/7 clk 264.0-300.6 ps SS and 260.2-297.7 FF (one long-wire BUFx16f 190 um away drove u_slice_0 and _1); centre four 40.6-80.6; with a BUFx2 beside each partition clock pin before balancing (938b49a) the tree stage alone on the same scan database read 80.1-80.6 ps SS and 40.4-40.8 FF at all eight on estimated wires; first run stopped in its first ECO"
 ci_e6cfab1,both,5a6812a,CI,,,,,,,,.ci/run with make -j3 --output-sync=target test in a clean clone of e6cfab1 (ECO reroute of nets left in violations and the partition clock pin drivers) with an empty HOME: passed in 891 s beside the sixth rebuild's top flow
+release_top_7,hdpc_top,5a6812a,route,20.6,0,10.0,,0,,,"sixth rebuild top built again from its tree with a BUFx2 beside each partition clock pin (938b49a) on release_slice_6 views: global route +10.6 / +10.0 ps after repair; first ECO (one DRT-1231 retry) estimate +20.6 / +10.0; second ECO estimate +20.6 / +10.0 with 10 port skew buffers; both routes clean; whole sign-off (--record; 10 threads) and flat timing func SS/FF started 11:14 UTC and were running at the time of writing (lock and rebuilt passed); scan shift stopped for memory"

@@ -49,9 +49,9 @@ routes again, without its non-default rule, each net that the previous route lef
 with its second pass run again by hand the partition passed its whole sign-off (release_slice_6_signoff, setup
 +15.4 ps, hold +10.0 ps). That rebuild's first top run drove four partition clock pins at up to 300.6 ps of slew
 from one long-wire buffer, against the 70 ps the views are written at; the top's tree now puts a BUFx2 beside each
-partition's clock pin (938b49a), and the top was being built again from its tree when this was written, so its
-sign-off and the rebuild's flat timing are not yet recorded, and the rebuild, stopped and restarted twice, does
-not count as one uninterrupted run.
+partition's clock pin (938b49a), and the top was built again from its tree (release_top_7). Its sign-off and the
+rebuild's flat timing were still running when this was written, so they are not recorded here, and the rebuild,
+stopped and restarted twice, does not count as one uninterrupted run.
 The partition's port budgets were rebudgeted once from flat timing
 (runs/rebudget.rst). The RTL is frozen at commit 4a7c7f9, with the top's scan ports widened after it at 5a6812a
 (runs/rtl_freeze.rst). Each figure below names the run that made it; the Release rebuild table gives the
@@ -99,7 +99,7 @@ empty build/:
 | release_slice_6 | sixth rebuild (commit 8ff116e, with 93faeba taken in before its views): partition flow; the ECO's second pass run again by hand on the first pass's result with f08dd9a, after the first pass left two spacing violations on a clock root net | built in 3 h 24 min | global route -145.5 ps after repair; 1,126 nets routed again by the first pass; second-pass estimate +15.2 ps setup, +10.0 ps hold; 0 router violations; views committed (752c7db) |
 | release_slice_6_signoff | whole sign-off of release_slice_6 (`--record`, 8 min on 10 threads) | SIGNOFF PASS | setup +15.4 ps at SS, hold +10.0 ps at FF, clock slew 39.7 ps, clock skew 75.7 ps, port skew 33.1 ps, worst slew 315.5 ps at FF, 25,526 cells, IR 0.374%, 50.3 mW, DRC and routing clean; scan shift 8 chains PASS |
 | slice_clock_slew | sixth rebuild's first top run, stopped in its first ECO | not signed off | partition clock pins of `u_slice_0`, `_1`, `_6`, `_7` at 264.0 to 300.6 ps at SS on the routed top (one long-wire buffer drove two of them); with a BUFx2 beside each pin (938b49a) the tree stage read 80 ps at SS at all eight |
-| release_top_7 | sixth rebuild: top flow again from its tree on release_slice_6's views (938b49a) | running when this was written | global route +10.6 ps setup and +10.0 ps hold after repair, partition clock pins at 81 to 82 ps (SS) and 41 to 42 ps (FF) on estimated wires |
+| release_top_7 | sixth rebuild: top flow again from its tree on release_slice_6's views (938b49a), 09:41 to 11:14 UTC | built; its whole sign-off (`--record`, 10 threads) and flat timing at SS and FF in func were running when this was written, with `lock` and `rebuilt` passed; its scan shift was stopped to leave memory to them | global route +10.6 ps setup and +10.0 ps hold after repair; partition clock pins at 81 to 82 ps (SS) and 41 to 42 ps (FF) on estimated wires; first ECO estimate +20.6 / +10.0 ps, second ECO +20.6 / +10.0 ps with 10 port skew buffers; both ECO routes clean |
 
 `make -k -j2 signoff FLAT_JOBS=2` took 3 h 20 min to the top's failed sign-off in the first rebuild and 3 h 39 min
 in the third, the partition's sign-off and scan shift running beside the top's flow. The fourth stopped twice (a
@@ -220,7 +220,8 @@ Open:
   0.7 ps; the two-pass ECO with the clock pin move passed those checks on its routed database (eco_two_pass), and is
   committed. The sixth rebuild's partition passed its whole sign-off after its ECO's second pass was run again with
   the reroute of nets left in violations (f08dd9a); its top, built again from the tree with a driver beside each
-  partition clock pin (938b49a), was not yet signed off or timed flat when this was written. A clean,
+  partition clock pin (938b49a), was built, and its sign-off and flat timing were still running when this was
+  written. A clean,
   uninterrupted rebuild that passes at both levels, `--release` at both, the hand-off manifest and the tag remain.
   `--release` also fails while any pending row stands, and budget_legs is one.
 - On the fifth rebuild the partition's FF view asked 20.7 ps less hold at `u_slice_1/ld_row[3]` than the partition
