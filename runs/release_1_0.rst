@@ -622,6 +622,26 @@ with a clean route. ``make`` then started the top's whole sign-off (``--record``
 sign-off in memory. When this record was written the sign-off had passed ``lock`` and ``rebuilt`` and was still
 running, as was flat timing; neither verdict is recorded here, and the top's scan shift of this rebuild has not run.
 
+**What the sixth rebuild's top left (release_flat_6).** The session ended at 11:45 UTC and stopped both runs. The
+top's sign-off had written nothing past ``lock`` and ``rebuilt``, so it has no verdict. Flat timing in func mode had
+written its per-partition summary at both corners, and its per-leg tables and path reports only in part; the shift
+modes had not started. Read from its two logs:
+
+.. code-block:: text
+
+   func_ss  setup worst 20.5 ps
+   func_ss  hold worst 17.7 ps
+   func_ff  hold worst 4.1 ps
+   func_ff  hold u_slice_1 31.8 (53.2 99.3 167.3 143.4 31.8 32.3)
+   func_ff  hold u_slice_5 4.1 (10.5 7.2 154.4 136.2 69.8 4.1)
+
+(groups in the order coef, cand, cmd, mul, ld, ul). The ``ld`` inputs, where the fifth rebuild read -5.9 ps of flat
+hold at FF, now read 27.1 to 69.8 ps, and every partition group is positive at both corners; the least is 4.1 ps at
+``u_slice_5``'s ``ul`` group, against the top's own estimate of +10.0 ps on the views. This is the first flat
+result on views written at the top's clock edge with the 25 ps of extra hold uncertainty at their clock pins
+(93faeba) and with a driver beside each partition clock pin (938b49a). It is not a FLAT TIMING verdict: the run did
+not end, and shift mode was not timed.
+
 Memory
 ------
 

@@ -93,3 +93,4 @@ release_slice_6_signoff,hdpc_slice,5a6812a,sign-off,15.4,0,10.0,0,0,19917,25526,
 slice_clock_slew,hdpc_top,5a6812a,CTS,,,,,,,,"sixth rebuild top first run (6_final extracted): slew at u_slice_0/1/6/7 clk 264.0-300.6 ps SS and 260.2-297.7 FF (one long-wire BUFx16f 190 um away drove u_slice_0 and _1); centre four 40.6-80.6; with a BUFx2 beside each partition clock pin before balancing (938b49a) the tree stage alone on the same scan database read 80.1-80.6 ps SS and 40.4-40.8 FF at all eight on estimated wires; first run stopped in its first ECO"
 ci_e6cfab1,both,5a6812a,CI,,,,,,,,.ci/run with make -j3 --output-sync=target test in a clean clone of e6cfab1 (ECO reroute of nets left in violations and the partition clock pin drivers) with an empty HOME: passed in 891 s beside the sixth rebuild's top flow
 release_top_7,hdpc_top,5a6812a,route,20.6,0,10.0,,0,,,"sixth rebuild top built again from its tree with a BUFx2 beside each partition clock pin (938b49a) on release_slice_6 views: global route +10.6 / +10.0 ps after repair; first ECO (one DRT-1231 retry) estimate +20.6 / +10.0; second ECO estimate +20.6 / +10.0 with 10 port skew buffers; both routes clean; whole sign-off (--record; 10 threads) and flat timing func SS/FF started 11:14 UTC and were running at the time of writing (lock and rebuilt passed); scan shift stopped for memory"
+release_flat_6,both,5a6812a,flat timing,20.5,,4.1,,,,,"sixth rebuild (release_top_7 on release_slice_6) flat func mode, read from its log: SS setup worst +20.5 ps, SS hold worst +17.7 ps, FF hold worst +4.1 ps (u_slice_5 ul); per-partition FF hold minimum 4.1 to 31.8 ps, ld inputs 27.1 to 69.8 ps (fifth rebuild: -5.9 ps at u_slice_1 ld); the per-leg tables and path reports were still being written and the shift modes had not run when the session ended, so no FLAT TIMING verdict; the top's whole sign-off was stopped after lock and rebuilt by the same session end"

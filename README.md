@@ -25,7 +25,7 @@ foot of the spine, and the bottom of pair 0 on either side.*
 
 **Status: both levels signed off on the closure builds; release 1.0 not yet tagged.** The release asks for one
 clean rebuild (`make -k -j2 signoff FLAT_JOBS=2` from an empty build/) that passes at both levels, then
-`signoff run --release` at both. Six such rebuilds have run (runs/release_1_0.rst); five missed, and the sixth is not yet judged, because the
+`signoff run --release` at both. Six such rebuilds have run (runs/release_1_0.rst); five missed, and the sixth was never judged at the top, because the
 flow does not repeat bit for bit and each layout lands a little differently: the first missed the top's clock
 port skew (51.1 ps against 50), fixed in the top's second ECO (91da942); the second missed the partition's setup by
 3.3 ps, fixed by a 15 ps setup margin in the partition's ECO (593230d); the third passed the partition's whole
@@ -49,9 +49,11 @@ routes again, without its non-default rule, each net that the previous route lef
 with its second pass run again by hand the partition passed its whole sign-off (release_slice_6_signoff, setup
 +15.4 ps, hold +10.0 ps). That rebuild's first top run drove four partition clock pins at up to 300.6 ps of slew
 from one long-wire buffer, against the 70 ps the views are written at; the top's tree now puts a BUFx2 beside each
-partition's clock pin (938b49a), and the top was built again from its tree (release_top_7). Its sign-off and the
-rebuild's flat timing were still running when this was written, so they are not recorded here, and the rebuild,
-stopped and restarted twice, does not count as one uninterrupted run.
+partition's clock pin (938b49a), and the top was built again from its tree (release_top_7). Its sign-off was
+stopped after `lock` and `rebuilt` by the end of the session that ran it, so it has no verdict; flat timing in func
+mode had by then read every partition group positive at SS and FF (setup +20.5 ps, hold +17.7 ps at SS and +4.1 ps
+at FF, release_flat_6), though the run did not end. That rebuild, stopped and restarted twice, does not count as one
+uninterrupted run.
 The partition's port budgets were rebudgeted once from flat timing
 (runs/rebudget.rst). The RTL is frozen at commit 4a7c7f9, with the top's scan ports widened after it at 5a6812a
 (runs/rtl_freeze.rst). Each figure below names the run that made it; the Release rebuild table gives the
@@ -99,7 +101,8 @@ empty build/:
 | release_slice_6 | sixth rebuild (commit 8ff116e, with 93faeba taken in before its views): partition flow; the ECO's second pass run again by hand on the first pass's result with f08dd9a, after the first pass left two spacing violations on a clock root net | built in 3 h 24 min | global route -145.5 ps after repair; 1,126 nets routed again by the first pass; second-pass estimate +15.2 ps setup, +10.0 ps hold; 0 router violations; views committed (752c7db) |
 | release_slice_6_signoff | whole sign-off of release_slice_6 (`--record`, 8 min on 10 threads) | SIGNOFF PASS | setup +15.4 ps at SS, hold +10.0 ps at FF, clock slew 39.7 ps, clock skew 75.7 ps, port skew 33.1 ps, worst slew 315.5 ps at FF, 25,526 cells, IR 0.374%, 50.3 mW, DRC and routing clean; scan shift 8 chains PASS |
 | slice_clock_slew | sixth rebuild's first top run, stopped in its first ECO | not signed off | partition clock pins of `u_slice_0`, `_1`, `_6`, `_7` at 264.0 to 300.6 ps at SS on the routed top (one long-wire buffer drove two of them); with a BUFx2 beside each pin (938b49a) the tree stage read 80 ps at SS at all eight |
-| release_top_7 | sixth rebuild: top flow again from its tree on release_slice_6's views (938b49a), 09:41 to 11:14 UTC | built; its whole sign-off (`--record`, 10 threads) and flat timing at SS and FF in func were running when this was written, with `lock` and `rebuilt` passed; its scan shift was stopped to leave memory to them | global route +10.6 ps setup and +10.0 ps hold after repair; partition clock pins at 81 to 82 ps (SS) and 41 to 42 ps (FF) on estimated wires; first ECO estimate +20.6 / +10.0 ps, second ECO +20.6 / +10.0 ps with 10 port skew buffers; both ECO routes clean |
+| release_top_7 | sixth rebuild: top flow again from its tree on release_slice_6's views (938b49a), 09:41 to 11:14 UTC | built; its whole sign-off (`--record`, 10 threads) was stopped after `lock` and `rebuilt` passed, by the end of the session, so it has no verdict; its scan shift was stopped to leave memory to flat timing | global route +10.6 ps setup and +10.0 ps hold after repair; partition clock pins at 81 to 82 ps (SS) and 41 to 42 ps (FF) on estimated wires; first ECO estimate +20.6 / +10.0 ps, second ECO +20.6 / +10.0 ps with 10 port skew buffers; both ECO routes clean |
+| release_flat_6 | flat timing of the sixth rebuild (func at SS and FF), stopped by the session's end after the per-partition summaries | no verdict: per-leg tables and path reports partly written, shift mode not run | setup +20.5 ps at SS; hold +17.7 ps at SS and +4.1 ps at FF (`u_slice_5` `ul`); `ld` inputs 27.1 to 69.8 ps at FF, where the fifth rebuild read -5.9 ps |
 
 `make -k -j2 signoff FLAT_JOBS=2` took 3 h 20 min to the top's failed sign-off in the first rebuild and 3 h 39 min
 in the third, the partition's sign-off and scan shift running beside the top's flow. The fourth stopped twice (a
@@ -220,8 +223,8 @@ Open:
   0.7 ps; the two-pass ECO with the clock pin move passed those checks on its routed database (eco_two_pass), and is
   committed. The sixth rebuild's partition passed its whole sign-off after its ECO's second pass was run again with
   the reroute of nets left in violations (f08dd9a); its top, built again from the tree with a driver beside each
-  partition clock pin (938b49a), was built, and its sign-off and flat timing were still running when this was
-  written. A clean,
+  partition clock pin (938b49a), was built, but its sign-off was stopped by the session's end without a verdict;
+  the flat func runs had read every partition group positive at both corners (release_flat_6). A clean,
   uninterrupted rebuild that passes at both levels, `--release` at both, the hand-off manifest and the tag remain.
   `--release` also fails while any pending row stands, and budget_legs is one.
 - On the fifth rebuild the partition's FF view asked 20.7 ps less hold at `u_slice_1/ld_row[3]` than the partition
@@ -231,7 +234,8 @@ Open:
   the derates' share was up to 24.2 ps at FF and 41.2 ps at SS. The views are now written at the top's edge (70, 48
   and 36 ps at SS, TT and FF), and the top's SDCs give the checks at the views' clock pins 33 ps of hold uncertainty
   in place of 8 (93faeba; on that top the path then reads -14.1 ps, for the ECO to repair). The SS share is left to
-  the 45 ps that flat hold had there. Whether a rebuild with this passes flat timing is open. The views' edge holds
+  the 45 ps that flat hold had there. On the sixth rebuild flat func hold read +4.1 ps at FF and +17.7 ps at SS
+  with every `ld` group at 27.1 ps or more (release_flat_6, a run that did not end); a full flat verdict is open. The views' edge holds
   only where the top drives each partition's clock pin from beside it: on the sixth rebuild's first top run four
   pins read up to 300.6 ps at SS (slice_clock_slew), fixed in the top's tree (938b49a).
 - The fifth rebuild's top (release_top_6_signoff) passed with thin margins: port skew 48.2 ps against 50, hold
