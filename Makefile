@@ -49,7 +49,7 @@ signoff-early: build/hdpc_slice/3_3_place.odb
 # Rebuild both levels to GDS, then run the whole sign-off of each and the project's own checks. It takes hours; run
 # it with -k to see every miss. 'make -k -j2 signoff FLAT_JOBS=2' overlaps the partition's sign-off and scan shift
 # with the top's flow, and holds at most about 35 GB at once (a top sign-off beside two flat runs or the top's scan).
-signoff: signoff-slice signoff-top scan-shift flat-timing reset-four-state floorplan-check
+signoff: signoff-slice signoff-top scan-shift flat-timing budget-legs reset-four-state floorplan-check
 
 signoff-slice: hdpc_slice-handoff
 	signoff run signoff/hdpc_slice.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/hdpc_slice

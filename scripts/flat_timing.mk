@@ -11,7 +11,7 @@ FLAT_RUNS = func_ss func_ff shift_ss shift_ff
 # Each run holds the whole design with its parasitics, about 8 GB; lower FLAT_JOBS when the machine is busy.
 FLAT_JOBS ?= 4
 
-.PHONY: flat-timing flat-summary $(addprefix flat-run-,$(FLAT_RUNS))
+.PHONY: flat-timing flat-summary budget-legs $(addprefix flat-run-,$(FLAT_RUNS))
 
 # both modes at both corners, one corner and one mode to an sta process
 flat-timing: $(FLAT_TOP_SPEF) $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF)
@@ -57,4 +57,14 @@ $(addprefix flat-run-,$(FLAT_RUNS)): flat-run-%:
 		$(FLAT_STA) -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_BUILD)/$*.log 2>&1; \
 	status=$$?; \
 	echo "flat timing: $* finished in $$(( $$(date +%s) - start )) s, exit $$status"; \
+	exit $$status
+
+# Compare the worst setup leg of each port group and instance, at SS in both modes, with the partition's maxima in
+# its constraint set of that mode (Specification, Port budgets). It reads the flat runs' legs tables, and fails on a
+# leg over its maximum or on a table or budget that it cannot read. Within 'make signoff' it waits for flat timing.
+budget-legs: $(if $(filter signoff,$(MAKECMDGOALS)),flat-timing)
+	@$(PYTHON) scripts/budget_table.py --budgets constraints $(FLAT_BUILD)/func_ss.legs.tsv $(FLAT_BUILD)/shift_ss.legs.tsv \
+		> $(FLAT_BUILD)/budget_legs.txt 2>&1; status=$$?; \
+	sed -n '/^budget legs:/,$$p;/^budget_table:/p' $(FLAT_BUILD)/budget_legs.txt; \
+	if [ $$status = 0 ]; then echo "BUDGET LEGS PASS"; else echo "BUDGET LEGS FAIL (table in $(FLAT_BUILD)/budget_legs.txt)"; fi; \
 	exit $$status
