@@ -94,4 +94,4 @@ slice_clock_slew,hdpc_top,5a6812a,CTS,,,,,,,,"sixth rebuild top first run (6_fin
 ci_e6cfab1,both,5a6812a,CI,,,,,,,,.ci/run with make -j3 --output-sync=target test in a clean clone of e6cfab1 (ECO reroute of nets left in violations and the partition clock pin drivers) with an empty HOME: passed in 891 s beside the sixth rebuild's top flow
 release_top_7,hdpc_top,5a6812a,route,20.6,0,10.0,,0,,,"sixth rebuild top built again from its tree with a BUFx2 beside each partition clock pin (938b49a) on release_slice_6 views: global route +10.6 / +10.0 ps after repair; first ECO (one DRT-1231 retry) estimate +20.6 / +10.0; second ECO estimate +20.6 / +10.0 with 10 port skew buffers; both routes clean; whole sign-off (--record; 10 threads) and flat timing func SS/FF started 11:14 UTC and were running at the time of writing (lock and rebuilt passed); scan shift stopped for memory"
 release_flat_6,both,5a6812a,flat timing,20.5,,4.1,,,,,"sixth rebuild (release_top_7 on release_slice_6) flat func mode, read from its log: SS setup worst +20.5 ps, SS hold worst +17.7 ps, FF hold worst +4.1 ps (u_slice_5 ul); per-partition FF hold minimum 4.1 to 31.8 ps, ld inputs 27.1 to 69.8 ps (fifth rebuild: -5.9 ps at u_slice_1 ld); the per-leg tables and path reports were still being written and the shift modes had not run when the session ended, so no FLAT TIMING verdict; the top's whole sign-off was stopped after lock and rebuilt by the same session end"
-budget_legs_check,both,5a6812a,budget check,,,,,,,,"make budget-legs (scripts/budget_table.py --budgets constraints) on the closure build's flat legs (top_eco_8 with slice_signoff_6, func_ss and shift_ss): BUDGET LEGS FAIL, 136 legs compared, 6 over: cmd of u_slice_6/7 564.4 and 563.9 ps against 550 in func, 577.7 and 577.2 ps in shift, ld_valid of u_slice_6/7 541.6 and 541.8 ps against 540 in shift; on the sixth rebuild's unfinished func_ss table (53 legs, u_slice_0 to u_slice_6 in part) 0 over; a missing table or budget file fails it"
+budget_legs_check,both,5a6812a,budget check,,,,,,,,"make budget-legs (scripts/budget_table.py --budgets constraints) on the closure build's flat legs (top_eco_8 with slice_signoff_6): BUDGET LEGS FAIL, 80 legs compared (functional groups in func at SS, scan groups in shift at SS), 2 over: cmd of u_slice_6 and u_slice_7 at 564.4 and 563.9 ps against 550 (flat slack +130.4 and +131.1 ps); the functional groups' shift legs read 13 ps longer (cmd 577.7, ld_valid 541.8 against 540) because the flat shift run leaves the 2,688 gated registers out of the mean arrival, so they are printed but not judged; on the sixth rebuild's unfinished func_ss table 0 of 53 over; a missing table or budget file fails it"

@@ -6,6 +6,12 @@ partition constraint set of the run's mode (DIR/hdpc_slice.MODE.sdc) states it, 
 is listed; the exit status is then 1 if any leg runs over, and 2 if a budget cannot be read. The minima are not
 compared: a leg under its minimum costs the top hold cells against the partition's views rather than failing
 (Specification, Port budgets), and flat timing judges the hold.
+
+In func every group but the scan ports is judged; in shift only scan_in and scan_out. In shift OpenSTA passes no
+clock through a clock gate whose test enable is held at 1, so the flat run takes the mean clock arrival over the
+registers outside gated branches only (331 of the partition's 3,019), an earlier reference than the partition's
+own constraint set counts from, and a functional leg there reads about 13 ps longer than the same path in func.
+The scan legs are judged against that reference all the same, which errs long for inputs.
 """
 
 import argparse
@@ -22,6 +28,9 @@ GROUPS = ["coef", "cand", "cmd", "mul", "ld", "ul_in", "ul_out", "rst", "scan_in
 MAXIMA = {"coef": "coef_out_max", "cand": "cand_out_max", "cmd": "cmd_in_max", "mul": "mul_in_max",
           "ld": "load_in_max", "ul_in": "unload_in_max", "ul_out": "unload_out_max", "rst": "reset_in_max",
           "scan_in": "scan_in_max", "scan_out": "scan_out_max"}
+
+# the groups whose legs each mode's budgets are judged on
+JUDGED = {"func": [group for group in GROUPS if not group.startswith("scan")], "shift": ["scan_in", "scan_out"]}
 
 
 def read_maxima(folder, mode):
@@ -111,7 +120,7 @@ def main():
                 print(line)
             if check == "setup" and arguments.budgets is not None:
                 sdc, maxima = read_maxima(arguments.budgets, mode)
-                for group in GROUPS:
+                for group in JUDGED.get(mode, GROUPS):
                     for instance, entry in sorted(worst.get(group, {}).items()):
                         compared += 1
                         if entry["outside"] > maxima[group]:
