@@ -21,6 +21,12 @@ estimate_parasitics -placement
 # 10 ns in shift, where sign-off times them, so setup repair leaves them alone.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+# The functional constraints cut every path through a partition's scan_in, where no register takes the data in
+# func; in shift those paths are timed, and the tester's inputs reach u_slice_0's scan_in through one buffer. Keep
+# them cut for setup only, so that hold repair sees them: on the sixth rebuild's top, built without this, shift
+# sign-off failed hold at FF by 6.4 ps on scan_in[6] into u_slice_0.
+unset_path_exceptions -through [get_pins {u_slice_*/scan_in[*]}]
+set_false_path -setup -through [get_pins {u_slice_*/scan_in[*]}]
 
 # Repair setup and hold at SS and FF together, with a hold margin of 10 ps. Keep hold repair from spending setup:
 # with setup violations allowed, setup went from -11 to -291 ps over hold repair and legalisation.
