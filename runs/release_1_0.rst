@@ -642,6 +642,29 @@ result on views written at the top's clock edge with the 25 ps of extra hold unc
 (93faeba) and with a driver beside each partition clock pin (938b49a). It is not a FLAT TIMING verdict: the run did
 not end, and shift mode was not timed.
 
+**The sixth rebuild's top signed off by hand (release_top_7_signoff).** In the next session the top's whole sign-off
+was run again in the same clone, without ``--record``, on 6 threads (72 min). It failed ``slack`` alone:
+
+.. code-block:: text
+
+   FAIL  slack        29 of 30 items passed, 2206 s
+           fail hold/shift/FF: -0.006401 ns (at least 0), scan_in[6] to u_slice_0/scan_in[6]; 2 of 11574 endpoints miss, by 0.007922 ns in all
+   SIGNOFF FAIL hdpc_top (not signed off): 30 passed; failed: slack; not applicable: frozen, antenna, faults
+
+Every other figure passed: setup +20.6 ps at SS, hold +10.0 ps at FF in func and +25.8 ps at SS in shift, port
+skew 42.1 ps (50), clock slew 34.9 ps, worst slew 313.8 ps at SS, IR drop 1.948% on VDD and 1.440% on VSS (2%),
+417.4 mW, DRC, LVS and routing clean. The failing path runs from the tester's ``scan_in[6]`` through one input
+buffer to ``u_slice_0``'s ``scan_in[6]``, 7.5 ps of wire and cell against a hold requirement of 157 ps from the
+view plus the 33 ps of uncertainty at the views' clock pins. The fifth rebuild's top had passed the same check by
+1.1 ps with 8 ps of uncertainty there.
+
+The flow never repaired it: every top stage that repairs hold reads the functional constraints with ``scan_en``
+freed, and those constraints cut every path through a partition's ``scan_in`` (in func no register takes that
+data). In OpenROAD on release_top_7's routed database, lifting the cut showed exactly the two sign-off misses
+(-6.1 ps on ``scan_in[6]``, -1.2 ps on ``scan_in[5]``), and ``repair_timing -hold -hold_margin 10`` mended both
+with 8 buffers (+23.5 and +10.3 ps; scan_hold_repair). The flow now keeps that cut for setup only, in the tree's
+repair, global route and both ECOs (e1c60ae).
+
 Memory
 ------
 

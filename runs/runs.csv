@@ -95,3 +95,5 @@ ci_e6cfab1,both,5a6812a,CI,,,,,,,,.ci/run with make -j3 --output-sync=target tes
 release_top_7,hdpc_top,5a6812a,route,20.6,0,10.0,,0,,,"sixth rebuild top built again from its tree with a BUFx2 beside each partition clock pin (938b49a) on release_slice_6 views: global route +10.6 / +10.0 ps after repair; first ECO (one DRT-1231 retry) estimate +20.6 / +10.0; second ECO estimate +20.6 / +10.0 with 10 port skew buffers; both routes clean; whole sign-off (--record; 10 threads) and flat timing func SS/FF started 11:14 UTC and were running at the time of writing (lock and rebuilt passed); scan shift stopped for memory"
 release_flat_6,both,5a6812a,flat timing,20.5,,4.1,,,,,"sixth rebuild (release_top_7 on release_slice_6) flat func mode, read from its log: SS setup worst +20.5 ps, SS hold worst +17.7 ps, FF hold worst +4.1 ps (u_slice_5 ul); per-partition FF hold minimum 4.1 to 31.8 ps, ld inputs 27.1 to 69.8 ps (fifth rebuild: -5.9 ps at u_slice_1 ld); the per-leg tables and path reports were still being written and the shift modes had not run when the session ended, so no FLAT TIMING verdict; the top's whole sign-off was stopped after lock and rebuilt by the same session end"
 budget_legs_check,both,5a6812a,budget check,,,,,,,,"make budget-legs (scripts/budget_table.py --budgets constraints) on the closure build's flat legs (top_eco_8 with slice_signoff_6): BUDGET LEGS FAIL, 80 legs compared (functional groups in func at SS, scan groups in shift at SS), 2 over: cmd of u_slice_6 and u_slice_7 at 564.4 and 563.9 ps against 550 (flat slack +130.4 and +131.1 ps); the functional groups' shift legs read 13 ps longer (cmd 577.7, ld_valid 541.8 against 540) because the flat shift run leaves the 2,688 gated registers out of the mean arrival, so they are printed but not judged; on the sixth rebuild's unfinished func_ss table 0 of 53 over; a missing table or budget file fails it"
+release_top_7_signoff,hdpc_top,5a6812a,sign-off,20.6,,-6.4,0,0,,20517,"whole sign-off of release_top_7 (sixth rebuild's top) run again by hand in its clone without --record, 6 threads, 72 min: SIGNOFF FAIL on slack only (30 passed): hold at FF in shift -6.4 ps on scan_in[6] into u_slice_0 (2 of 11,574 endpoints); func hold at FF +10.0 ps, shift hold at SS +25.8 ps; port skew 42.1 ps; clock slew 34.9 ps; worst slew 313.8 ps at SS; IR 1.948% VDD and 1.440% VSS; 417.4 mW; DRC, LVS and routing clean"
+scan_hold_repair,hdpc_top,5a6812a,ECO probe,,,10.3,,,,,"release_top_7's 8_eco in OpenROAD with the top flow's func SDC and scan_en free: the SDC's false path through u_slice_*/scan_in hides every hold path into a partition's scan_in; with it lifted for hold (e1c60ae) the timer reads scan_in[6] -6.1 ps and scan_in[5] -1.2 ps into u_slice_0, and repair_timing -hold -hold_margin 10 added 8 buffers and left them at +23.5 and +10.3 ps, worst hold +10.0 ps; not written back"

@@ -49,11 +49,12 @@ routes again, without its non-default rule, each net that the previous route lef
 with its second pass run again by hand the partition passed its whole sign-off (release_slice_6_signoff, setup
 +15.4 ps, hold +10.0 ps). That rebuild's first top run drove four partition clock pins at up to 300.6 ps of slew
 from one long-wire buffer, against the 70 ps the views are written at; the top's tree now puts a BUFx2 beside each
-partition's clock pin (938b49a), and the top was built again from its tree (release_top_7). Its sign-off was
-stopped after `lock` and `rebuilt` by the end of the session that ran it, so it has no verdict; flat timing in func
-mode had by then read every partition group positive at SS and FF (setup +20.5 ps, hold +17.7 ps at SS and +4.1 ps
-at FF, release_flat_6), though the run did not end. That rebuild, stopped and restarted twice, does not count as one
-uninterrupted run.
+partition's clock pin (938b49a), and the top was built again from its tree (release_top_7). Flat timing in func
+mode read every partition group positive at SS and FF (setup +20.5 ps, hold +17.7 ps at SS and +4.1 ps at FF,
+release_flat_6, a run that did not end). The top's sign-off, run again by hand, failed only hold in shift at FF, by
+6.4 ps, from the tester's `scan_in[6]` into `u_slice_0` (release_top_7_signoff): the functional constraints cut
+every path into a partition's `scan_in`, so no top stage had repaired hold there. The flow now keeps that cut for
+setup only (e1c60ae). That rebuild, stopped and restarted twice, does not count as one uninterrupted run.
 The partition's port budgets were rebudgeted once from flat timing
 (runs/rebudget.rst). The RTL is frozen at commit 4a7c7f9, with the top's scan ports widened after it at 5a6812a
 (runs/rtl_freeze.rst). Each figure below names the run that made it; the Release rebuild table gives the
@@ -101,8 +102,10 @@ empty build/:
 | release_slice_6 | sixth rebuild (commit 8ff116e, with 93faeba taken in before its views): partition flow; the ECO's second pass run again by hand on the first pass's result with f08dd9a, after the first pass left two spacing violations on a clock root net | built in 3 h 24 min | global route -145.5 ps after repair; 1,126 nets routed again by the first pass; second-pass estimate +15.2 ps setup, +10.0 ps hold; 0 router violations; views committed (752c7db) |
 | release_slice_6_signoff | whole sign-off of release_slice_6 (`--record`, 8 min on 10 threads) | SIGNOFF PASS | setup +15.4 ps at SS, hold +10.0 ps at FF, clock slew 39.7 ps, clock skew 75.7 ps, port skew 33.1 ps, worst slew 315.5 ps at FF, 25,526 cells, IR 0.374%, 50.3 mW, DRC and routing clean; scan shift 8 chains PASS |
 | slice_clock_slew | sixth rebuild's first top run, stopped in its first ECO | not signed off | partition clock pins of `u_slice_0`, `_1`, `_6`, `_7` at 264.0 to 300.6 ps at SS on the routed top (one long-wire buffer drove two of them); with a BUFx2 beside each pin (938b49a) the tree stage read 80 ps at SS at all eight |
-| release_top_7 | sixth rebuild: top flow again from its tree on release_slice_6's views (938b49a), 09:41 to 11:14 UTC | built; its whole sign-off (`--record`, 10 threads) was stopped after `lock` and `rebuilt` passed, by the end of the session, so it has no verdict; its scan shift was stopped to leave memory to flat timing | global route +10.6 ps setup and +10.0 ps hold after repair; partition clock pins at 81 to 82 ps (SS) and 41 to 42 ps (FF) on estimated wires; first ECO estimate +20.6 / +10.0 ps, second ECO +20.6 / +10.0 ps with 10 port skew buffers; both ECO routes clean |
+| release_top_7 | sixth rebuild: top flow again from its tree on release_slice_6's views (938b49a), 09:41 to 11:14 UTC | built; its whole sign-off (`--record`, 10 threads) was stopped after `lock` and `rebuilt` passed, by the end of the session; its scan shift was stopped to leave memory to flat timing | global route +10.6 ps setup and +10.0 ps hold after repair; partition clock pins at 81 to 82 ps (SS) and 41 to 42 ps (FF) on estimated wires; first ECO estimate +20.6 / +10.0 ps, second ECO +20.6 / +10.0 ps with 10 port skew buffers; both ECO routes clean |
 | release_flat_6 | flat timing of the sixth rebuild (func at SS and FF), stopped by the session's end after the per-partition summaries | no verdict: per-leg tables and path reports partly written, shift mode not run | setup +20.5 ps at SS; hold +17.7 ps at SS and +4.1 ps at FF (`u_slice_5` `ul`); `ld` inputs 27.1 to 69.8 ps at FF, where the fifth rebuild read -5.9 ps |
+| release_top_7_signoff | whole sign-off of release_top_7 run again by hand in its clone, without `--record` (6 threads, 72 min) | SIGNOFF FAIL on `slack` only | hold -6.4 ps at FF in shift on `scan_in[6]` into `u_slice_0` (2 endpoints), a path that the functional constraints cut and so no top stage repaired; setup +20.6 ps, func hold +10.0 ps, port skew 42.1 ps, clock slew 34.9 ps, worst slew 313.8 ps, IR 1.948% (2%), 417.4 mW, DRC, LVS and routing clean |
+| scan_hold_repair | release_top_7's routed database in OpenROAD with that cut lifted for hold (e1c60ae) | not written back | the timer reads the same two misses (-6.1 and -1.2 ps); hold repair mends both with 8 buffers (+23.5 and +10.3 ps) |
 
 `make -k -j2 signoff FLAT_JOBS=2` took 3 h 20 min to the top's failed sign-off in the first rebuild and 3 h 39 min
 in the third, the partition's sign-off and scan shift running beside the top's flow. The fourth stopped twice (a
