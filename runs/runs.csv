@@ -97,3 +97,5 @@ release_flat_6,both,5a6812a,flat timing,20.5,,4.1,,,,,"sixth rebuild (release_to
 budget_legs_check,both,5a6812a,budget check,,,,,,,,"make budget-legs (scripts/budget_table.py --budgets constraints) on the closure build's flat legs (top_eco_8 with slice_signoff_6): BUDGET LEGS FAIL, 80 legs compared (functional groups in func at SS, scan groups in shift at SS), 2 over: cmd of u_slice_6 and u_slice_7 at 564.4 and 563.9 ps against 550 (flat slack +130.4 and +131.1 ps); the functional groups' shift legs read 13 ps longer (cmd 577.7, ld_valid 541.8 against 540) because the flat shift run leaves the 2,688 gated registers out of the mean arrival, so they are printed but not judged; on the sixth rebuild's unfinished func_ss table 0 of 53 over; a missing table or budget file fails it"
 release_top_7_signoff,hdpc_top,5a6812a,sign-off,20.6,,-6.4,0,0,,20517,"whole sign-off of release_top_7 (sixth rebuild's top) run again by hand in its clone without --record, 6 threads, 72 min: SIGNOFF FAIL on slack only (30 passed): hold at FF in shift -6.4 ps on scan_in[6] into u_slice_0 (2 of 11,574 endpoints); func hold at FF +10.0 ps, shift hold at SS +25.8 ps; port skew 42.1 ps; clock slew 34.9 ps; worst slew 313.8 ps at SS; IR 1.948% VDD and 1.440% VSS; 417.4 mW; DRC, LVS and routing clean"
 scan_hold_repair,hdpc_top,5a6812a,ECO probe,,,10.3,,,,,"release_top_7's 8_eco in OpenROAD with the top flow's func SDC and scan_en free: the SDC's false path through u_slice_*/scan_in hides every hold path into a partition's scan_in; with it lifted for hold (e1c60ae) the timer reads scan_in[6] -6.1 ps and scan_in[5] -1.2 ps into u_slice_0, and repair_timing -hold -hold_margin 10 added 8 buffers and left them at +23.5 and +10.3 ps, worst hold +10.0 ps; not written back"
+release_slice_7,hdpc_slice,5a6812a,route,23.3,,10.0,,0,19917,,"seventh rebuild's partition (fresh clone of 776c28e, make -k -j2 signoff FLAT_JOBS=2 SIGNOFF_THREADS=8 from 11:46 UTC; e1c60ae, which touches only the top's flow, pulled in at 13:01 before any top stage): synthesis to views in 85 min; global route -37.0 ps setup and -2.0 ps hold after repair; first ECO pass moved 3 clock pins and removed 1 hold cell, route 87 violations to 0; second pass estimate +23.3 ps setup, +10.0 ps hold, route clean; mean insertion 341.0/252.6/203.6 ps; views committed (4d67847)"
+release_slice_7_signoff,hdpc_slice,5a6812a,sign-off,23.4,0,8.5,0,0,19917,25526,"whole sign-off of release_slice_7 run by make with --record (8 threads): SIGNOFF PASS; clock slew 37.8 ps at TT; clock skew 51.3 ps; port skew 22.4 ps; worst slew 286.5 ps at SS; IR 0.374%; 50.0 mW; scan shift 8 chains PASS"

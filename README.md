@@ -106,6 +106,8 @@ empty build/:
 | release_flat_6 | flat timing of the sixth rebuild (func at SS and FF), stopped by the session's end after the per-partition summaries | no verdict: per-leg tables and path reports partly written, shift mode not run | setup +20.5 ps at SS; hold +17.7 ps at SS and +4.1 ps at FF (`u_slice_5` `ul`); `ld` inputs 27.1 to 69.8 ps at FF, where the fifth rebuild read -5.9 ps |
 | release_top_7_signoff | whole sign-off of release_top_7 run again by hand in its clone, without `--record` (6 threads, 72 min) | SIGNOFF FAIL on `slack` only | hold -6.4 ps at FF in shift on `scan_in[6]` into `u_slice_0` (2 endpoints), a path that the functional constraints cut and so no top stage repaired; setup +20.6 ps, func hold +10.0 ps, port skew 42.1 ps, clock slew 34.9 ps, worst slew 313.8 ps, IR 1.948% (2%), 417.4 mW, DRC, LVS and routing clean |
 | scan_hold_repair | release_top_7's routed database in OpenROAD with that cut lifted for hold (e1c60ae) | not written back | the timer reads the same two misses (-6.1 and -1.2 ps); hold repair mends both with 8 buffers (+23.5 and +10.3 ps) |
+| release_slice_7 | seventh rebuild (fresh clone of 776c28e, `make -k -j2 signoff FLAT_JOBS=2 SIGNOFF_THREADS=8`, from 11:46 UTC; e1c60ae, which touches only the top's flow, pulled in at 13:01 before any top stage): partition flow | built in 85 min | global route -37.0 ps setup after repair; second ECO pass estimate +23.3 ps setup, +10.0 ps hold; routes clean; views committed (4d67847) |
+| release_slice_7_signoff | whole sign-off of release_slice_7 (`--record`, run by make) | SIGNOFF PASS | setup +23.4 ps at SS, hold +8.5 ps at FF, clock slew 37.8 ps, clock skew 51.3 ps, port skew 22.4 ps, worst slew 286.5 ps, 25,526 cells, IR 0.374%, 50.0 mW; scan shift 8 chains PASS |
 
 `make -k -j2 signoff FLAT_JOBS=2` took 3 h 20 min to the top's failed sign-off in the first rebuild and 3 h 39 min
 in the third, the partition's sign-off and scan shift running beside the top's flow. The fourth stopped twice (a
