@@ -99,3 +99,4 @@ release_top_7_signoff,hdpc_top,5a6812a,sign-off,20.6,,-6.4,0,0,,20517,"whole sig
 scan_hold_repair,hdpc_top,5a6812a,ECO probe,,,10.3,,,,,"release_top_7's 8_eco in OpenROAD with the top flow's func SDC and scan_en free: the SDC's false path through u_slice_*/scan_in hides every hold path into a partition's scan_in; with it lifted for hold (e1c60ae) the timer reads scan_in[6] -6.1 ps and scan_in[5] -1.2 ps into u_slice_0, and repair_timing -hold -hold_margin 10 added 8 buffers and left them at +23.5 and +10.3 ps, worst hold +10.0 ps; not written back"
 release_slice_7,hdpc_slice,5a6812a,route,23.3,,10.0,,0,19917,,"seventh rebuild's partition (fresh clone of 776c28e, make -k -j2 signoff FLAT_JOBS=2 SIGNOFF_THREADS=8 from 11:46 UTC; e1c60ae, which touches only the top's flow, pulled in at 13:01 before any top stage): synthesis to views in 85 min; global route -37.0 ps setup and -2.0 ps hold after repair; first ECO pass moved 3 clock pins and removed 1 hold cell, route 87 violations to 0; second pass estimate +23.3 ps setup, +10.0 ps hold, route clean; mean insertion 341.0/252.6/203.6 ps; views committed (4d67847)"
 release_slice_7_signoff,hdpc_slice,5a6812a,sign-off,23.4,0,8.5,0,0,19917,25526,"whole sign-off of release_slice_7 run by make with --record (8 threads): SIGNOFF PASS; clock slew 37.8 ps at TT; clock skew 51.3 ps; port skew 22.4 ps; worst slew 286.5 ps at SS; IR 0.374%; 50.0 mW; scan shift 8 chains PASS"
+clock_split_repeat,hdpc_top,5a6812a,ECO probe,,,,,,,,"seventh rebuild's top (release_top_8): the first ECO split the clock leaf of a long-wire buffer (wire13174, 108 um from its two registers at 153 ps of clock slew at SS) by a copy on the buffer's input net, whose driver stood 117 um further off; after the second ECO the flow's timer read 343.9 ps of slew at SS at the copy's input (limit 320) and 149 ps still at the register left behind; with the split changed to repeat the leaf's own net beside its loads when the input net's driver stands farther off (committed after this run), the ECO's split alone on release_top_8's 6_final moved both registers behind the copy: 135 ps at its input and 16 ps at both clock pins, placement-estimated wires; not routed"

@@ -132,18 +132,49 @@ proc split_clock_leaves {limit} {
     if {abs($nx - $dx) + abs($ny - $dy) > abs($fx - $dx) + abs($fy - $dy)} {
       lassign [list $near_iterms $nx $ny] far_iterms fx fy
     }
+    # The copy hangs on the leaf buffer's input net, at the same depth, unless that net's driver stands farther
+    # from the copy than the leaf buffer does. A long-wire buffer far from its loads is such a leaf: on the
+    # seventh rebuild's top one stood 108 um from its two registers with its own driver 117 um further off, and a
+    # copy on its input net took a 240 um wire and 344 ps of slew at SS at its input (limit 320). The copy then
+    # repeats the leaf's own net beside the loads instead, one stage deeper, and takes every load that stands
+    # nearer to it than to the leaf buffer.
+    set parent [[$inst findITerm A] getNet]
+    set parent_driver [$parent getFirstOutput]
+    set source $parent
+    if {$parent_driver ne "NULL"} {
+      lassign [$parent_driver getAvgXY] found px py
+      if {abs($fx - $px) + abs($fy - $py) > abs($fx - $dx) + abs($fy - $dy)} {
+        set source $net
+        set far_iterms {}
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $loads {
+          if {![$iterm isInputSignal]} continue
+          lassign [$iterm getAvgXY] found lx ly
+          if {abs($lx - $fx) + abs($ly - $fy) < abs($lx - $dx) + abs($ly - $dy)} {
+            lappend far_iterms $iterm
+            incr sum_x $lx
+            incr sum_y $ly
+          }
+        }
+        if {[llength $far_iterms] == 0} continue
+        set fx [expr {$sum_x / [llength $far_iterms]}]
+        set fy [expr {$sum_y / [llength $far_iterms]}]
+      }
+    }
     set copy [odb::dbInst_create $block [$inst getMaster] clock_leaf_split_[incr count]]
     $copy setLocation $fx $fy
     $copy setPlacementStatus PLACED
     set copy_net [odb::dbNet_create $block clock_leaf_split_net_$count]
     $copy_net setSigType CLOCK
-    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm A] connect $source
     [$copy findITerm Y] connect $copy_net
     foreach iterm $far_iterms {
       $iterm disconnect
       $iterm connect $copy_net
     }
-    puts "clock leaf [$net getName]: [llength $far_iterms] of [expr {[llength $loads] - 1}] pins moved to [$copy getName]"
+    set how [expr {$source eq $parent ? "beside it on its input net" : "behind it, repeating its net"}]
+    puts "clock leaf [$net getName]: [llength $far_iterms] of [expr {[llength $loads] - 1}] pins moved to [$copy getName], $how"
   }
   return $count
 }
