@@ -100,3 +100,4 @@ scan_hold_repair,hdpc_top,5a6812a,ECO probe,,,10.3,,,,,"release_top_7's 8_eco in
 release_slice_7,hdpc_slice,5a6812a,route,23.3,,10.0,,0,19917,,"seventh rebuild's partition (fresh clone of 776c28e, make -k -j2 signoff FLAT_JOBS=2 SIGNOFF_THREADS=8 from 11:46 UTC; e1c60ae, which touches only the top's flow, pulled in at 13:01 before any top stage): synthesis to views in 85 min; global route -37.0 ps setup and -2.0 ps hold after repair; first ECO pass moved 3 clock pins and removed 1 hold cell, route 87 violations to 0; second pass estimate +23.3 ps setup, +10.0 ps hold, route clean; mean insertion 341.0/252.6/203.6 ps; views committed (4d67847)"
 release_slice_7_signoff,hdpc_slice,5a6812a,sign-off,23.4,0,8.5,0,0,19917,25526,"whole sign-off of release_slice_7 run by make with --record (8 threads): SIGNOFF PASS; clock slew 37.8 ps at TT; clock skew 51.3 ps; port skew 22.4 ps; worst slew 286.5 ps at SS; IR 0.374%; 50.0 mW; scan shift 8 chains PASS"
 clock_split_repeat,hdpc_top,5a6812a,ECO probe,,,,,,,,"seventh rebuild's top (release_top_8): the first ECO split the clock leaf of a long-wire buffer (wire13174, 108 um from its two registers at 153 ps of clock slew at SS) by a copy on the buffer's input net, whose driver stood 117 um further off; after the second ECO the flow's timer read 343.9 ps of slew at SS at the copy's input (limit 320) and 149 ps still at the register left behind; with the split changed to repeat the leaf's own net beside its loads when the input net's driver stands farther off (committed after this run), the ECO's split alone on release_top_8's 6_final moved both registers behind the copy: 135 ps at its input and 16 ps at both clock pins, placement-estimated wires; not routed"
+release_top_8,hdpc_top,5a6812a,route,28.8,0,10.0,,0,,,"seventh rebuild's top on release_slice_7's views with e1c60ae, 13:11 to 14:56 UTC: after the tree's repair -41.2 ps setup and -26.9 ps hold (the stream input paths' setup and hold windows nearly closed: their capture registers' clock came 79 ps before the budget's reference register at SS and 99 ps after it at FF); global route -46.0 / -30.4 ps after repair; first ECO from -102.1 / -13.1 ps on extracted wires to an estimate of +5.9 / +10.0 ps, with one clock leaf split (see clock_split_repeat) and one DRT-1231 retry; second ECO +28.8 / +10.0 ps with 6 port skew buffers, its timer reading 343.9 ps of slew at the split copy's input; routes clean"
