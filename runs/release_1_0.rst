@@ -665,6 +665,50 @@ data). In OpenROAD on release_top_7's routed database, lifting the cut showed ex
 with 8 buffers (+23.5 and +10.3 ps; scan_hold_repair). The flow now keeps that cut for setup only, in the tree's
 repair, global route and both ECOs (e1c60ae).
 
+Seventh rebuild (release_slice_7, release_top_8)
+------------------------------------------------
+
+A fresh clone of commit 776c28e with an empty ``build/``, ``make -k -j2 signoff FLAT_JOBS=2 SIGNOFF_THREADS=8``,
+started at 11:46 UTC and not stopped. The fix that lets the top's hold repair see the paths into the partitions'
+``scan_in`` (e1c60ae), which touches only the top's flow scripts, was pulled into the clone at 13:01, while the
+partition was in its ECO and before any top stage had run; the partition's views and plain SDCs were committed
+(4d67847) and pulled in before the top's sign-off, as in the rebuilds before.
+
+**Partition.** Synthesis to views in 85 min: global route -37.0 ps of setup after repair, the ECO's first pass moved
+three clock pins and removed one hold cell and routed clean, and its second pass estimated +23.3 ps setup and
++10.0 ps hold. Its whole sign-off (``--record``) gave SIGNOFF PASS: setup +23.4 ps at SS, hold +8.5 ps at FF, clock
+slew 37.8 ps, clock skew 51.3 ps, port skew 22.4 ps, worst slew 286.5 ps at SS, 25,526 cells, IR 0.374%, 50.0 mW.
+Its scan shift passed on all eight chains.
+
+**Top.** From 13:11 to 14:56 UTC. After the tree's repair it read -41.2 ps of setup and -26.9 ps of hold, and
+-46.0 and -30.4 ps after global route's repair, all on the load stream's input paths: the registers that capture
+``s_axis`` hang on a clock branch whose delay is mostly wire, and came 79 ps before the budget's reference register
+at SS and 99 ps after it at FF, which left their paths almost no room between setup at SS and hold at FF. The first
+ECO, on extracted wires, took it from -102.1 / -13.1 ps to an estimate of +5.9 / +10.0 ps; the second ECO
+estimated +28.8 / +10.0 ps with six port skew buffers. Both routes ended clean.
+
+The first ECO also split one clock leaf: ``wire13174``, a long-wire buffer that stood 108 um from its two registers
+(``u_unload_chain.chain_data[1][148]`` and ``[152]``, 153 ps of clock slew at SS). The split put a copy of the
+buffer beside one of them on the buffer's own input net, whose driver stood another 117 um away. Its whole sign-off
+(``--record``, 8 threads) failed on exactly that:
+
+.. code-block:: text
+
+   FAIL  electrical   fail slew/func/SS: 1 pins over; worst clock_leaf_split_1/A 0.3409 ns (at most 0.32)
+   FAIL  clocks       fail slew/func/TT: 101.46 ps (at most 60), u_unload_chain.chain_data[1][152]$_DFFE_PP_/CLK; 1 of 5076 pins over
+   SIGNOFF FAIL hdpc_top (not signed off): 28 passed; failed: clocks, electrical; not applicable: frozen, antenna, faults, record
+
+Every other check passed: setup +28.8 ps at SS; hold +10.0 ps at FF in func and in shift, where the sixth
+rebuild's top had missed by 6.4 ps (so e1c60ae did its work), and +27.5 ps at SS in shift; port skew 39.6 ps; IR
+1.934% on VDD (2%); 414.5 mW; DRC, LVS and routing clean. The split now repeats the leaf's own net beside its
+loads when the leaf's input net has its driver farther from the copy than the leaf itself, and moves every load
+nearer the copy to it (2340918). Run alone on this top's ``6_final``, that step put both registers behind the copy,
+at 16 ps of clock slew and 135 ps at the copy's input on placement-estimated wires (clock_split_repeat); it has not
+been through a routed ECO or a sign-off.
+
+Scan shift passed at both levels (all eleven top chains in 3,736 s, beside the top's sign-off). Flat timing started
+at 16:01 UTC.
+
 Memory
 ------
 

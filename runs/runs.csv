@@ -101,3 +101,5 @@ release_slice_7,hdpc_slice,5a6812a,route,23.3,,10.0,,0,19917,,"seventh rebuild's
 release_slice_7_signoff,hdpc_slice,5a6812a,sign-off,23.4,0,8.5,0,0,19917,25526,"whole sign-off of release_slice_7 run by make with --record (8 threads): SIGNOFF PASS; clock slew 37.8 ps at TT; clock skew 51.3 ps; port skew 22.4 ps; worst slew 286.5 ps at SS; IR 0.374%; 50.0 mW; scan shift 8 chains PASS"
 clock_split_repeat,hdpc_top,5a6812a,ECO probe,,,,,,,,"seventh rebuild's top (release_top_8): the first ECO split the clock leaf of a long-wire buffer (wire13174, 108 um from its two registers at 153 ps of clock slew at SS) by a copy on the buffer's input net, whose driver stood 117 um further off; after the second ECO the flow's timer read 343.9 ps of slew at SS at the copy's input (limit 320) and 149 ps still at the register left behind; with the split changed to repeat the leaf's own net beside its loads when the input net's driver stands farther off (committed after this run), the ECO's split alone on release_top_8's 6_final moved both registers behind the copy: 135 ps at its input and 16 ps at both clock pins, placement-estimated wires; not routed"
 release_top_8,hdpc_top,5a6812a,route,28.8,0,10.0,,0,,,"seventh rebuild's top on release_slice_7's views with e1c60ae, 13:11 to 14:56 UTC: after the tree's repair -41.2 ps setup and -26.9 ps hold (the stream input paths' setup and hold windows nearly closed: their capture registers' clock came 79 ps before the budget's reference register at SS and 99 ps after it at FF); global route -46.0 / -30.4 ps after repair; first ECO from -102.1 / -13.1 ps on extracted wires to an estimate of +5.9 / +10.0 ps, with one clock leaf split (see clock_split_repeat) and one DRT-1231 retry; second ECO +28.8 / +10.0 ps with 6 port skew buffers, its timer reading 343.9 ps of slew at the split copy's input; routes clean"
+release_top_8_signoff,hdpc_top,5a6812a,sign-off,28.8,,10.0,0,0,,20517,"whole sign-off of release_top_8 run by make with --record (8 threads, 15:0x to 16:01 UTC): SIGNOFF FAIL on electrical and clocks (28 passed): slew at the input of the first ECO's clock leaf copy clock_leaf_split_1/A 340.9 ps at SS, 340.2 at TT, 343.9 at FF (320); clock slew 101.5 ps at TT at u_unload_chain.chain_data[1][152] (60), the register left on the long-wire leaf; both fixed in the flow by 2340918 (clock_split_repeat); setup +28.8 ps at SS; hold +10.0 ps at FF in func and in shift (the scan_in paths repaired after e1c60ae), +27.5 ps at SS in shift; port skew 39.6 ps; IR 1.934% VDD, 1.430% VSS; 414.5 mW; DRC, LVS and routing clean"
+release_scan_7,both,5a6812a,scan shift,,,,,,,,"make scan-shift in the seventh rebuild: SCAN SHIFT PASS at both levels; the partition's 8 chains; all eleven top chains on release_top_8's netlist (3,736 s, beside the top's sign-off)"

@@ -25,7 +25,7 @@ foot of the spine, and the bottom of pair 0 on either side.*
 
 **Status: both levels signed off on the closure builds; release 1.0 not yet tagged.** The release asks for one
 clean rebuild (`make -k -j2 signoff FLAT_JOBS=2` from an empty build/) that passes at both levels, then
-`signoff run --release` at both. Six such rebuilds have run (runs/release_1_0.rst); five missed, and the sixth was never judged at the top, because the
+`signoff run --release` at both. Seven such rebuilds have run (runs/release_1_0.rst); each missed somewhere, because the
 flow does not repeat bit for bit and each layout lands a little differently: the first missed the top's clock
 port skew (51.1 ps against 50), fixed in the top's second ECO (91da942); the second missed the partition's setup by
 3.3 ps, fixed by a 15 ps setup margin in the partition's ECO (593230d); the third passed the partition's whole
@@ -55,6 +55,11 @@ release_flat_6, a run that did not end). The top's sign-off, run again by hand, 
 6.4 ps, from the tester's `scan_in[6]` into `u_slice_0` (release_top_7_signoff): the functional constraints cut
 every path into a partition's `scan_in`, so no top stage had repaired hold there. The flow now keeps that cut for
 setup only (e1c60ae). That rebuild, stopped and restarted twice, does not count as one uninterrupted run.
+The seventh rebuild ran without a stop: its partition passed its whole sign-off (release_slice_7_signoff, setup
++23.4 ps, hold +8.5 ps) and scan shift, and its top passed shift hold with the fix (+10.0 ps) but failed
+`electrical` and `clocks` on one clock leaf that the first ECO had split by hanging a copy of a long-wire buffer on
+that buffer's own far input net (340.9 ps of slew at the copy's input, 101.5 ps of clock slew on the register left
+behind; release_top_8_signoff). The split now repeats the leaf's net beside its loads in that case (2340918).
 The partition's port budgets were rebudgeted once from flat timing
 (runs/rebudget.rst). The RTL is frozen at commit 4a7c7f9, with the top's scan ports widened after it at 5a6812a
 (runs/rtl_freeze.rst). Each figure below names the run that made it; the Release rebuild table gives the
@@ -108,6 +113,10 @@ empty build/:
 | scan_hold_repair | release_top_7's routed database in OpenROAD with that cut lifted for hold (e1c60ae) | not written back | the timer reads the same two misses (-6.1 and -1.2 ps); hold repair mends both with 8 buffers (+23.5 and +10.3 ps) |
 | release_slice_7 | seventh rebuild (fresh clone of 776c28e, `make -k -j2 signoff FLAT_JOBS=2 SIGNOFF_THREADS=8`, from 11:46 UTC; e1c60ae, which touches only the top's flow, pulled in at 13:01 before any top stage): partition flow | built in 85 min | global route -37.0 ps setup after repair; second ECO pass estimate +23.3 ps setup, +10.0 ps hold; routes clean; views committed (4d67847) |
 | release_slice_7_signoff | whole sign-off of release_slice_7 (`--record`, run by make) | SIGNOFF PASS | setup +23.4 ps at SS, hold +8.5 ps at FF, clock slew 37.8 ps, clock skew 51.3 ps, port skew 22.4 ps, worst slew 286.5 ps, 25,526 cells, IR 0.374%, 50.0 mW; scan shift 8 chains PASS |
+| release_top_8 | seventh rebuild: top flow on release_slice_7's views with e1c60ae, 13:11 to 14:56 UTC | built | global route -46.0 ps setup and -30.4 ps hold after repair, on the load stream's inputs; first ECO estimate +5.9 / +10.0 ps with one clock leaf split; second ECO +28.8 / +10.0 ps with 6 port skew buffers; routes clean |
+| release_top_8_signoff | whole sign-off of release_top_8 (`--record`, run by make) | SIGNOFF FAIL on `electrical` and `clocks` | 340.9 ps of slew at SS at the input of the first ECO's clock leaf copy (320), hung on a long-wire buffer's input net; 101.5 ps of clock slew at TT on the register left on that leaf (60); every other check passes: setup +28.8 ps, hold +10.0 ps at FF in func and shift, port skew 39.6 ps, IR 1.934%, 414.5 mW, DRC, LVS and routing clean |
+| clock_split_repeat | the first ECO's clock leaf split alone, changed to repeat the leaf's own net beside its loads (2340918), on release_top_8's `6_final` | not routed | both slow registers behind the copy at 16 ps of clock slew, 135 ps at the copy's input (placement estimate) |
+| release_scan_7 | scan shift of the seventh rebuild | SCAN SHIFT PASS at both levels | 8 partition chains; all eleven top chains (3,736 s) |
 
 `make -k -j2 signoff FLAT_JOBS=2` took 3 h 20 min to the top's failed sign-off in the first rebuild and 3 h 39 min
 in the third, the partition's sign-off and scan shift running beside the top's flow. The fourth stopped twice (a
