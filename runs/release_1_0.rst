@@ -706,8 +706,33 @@ nearer the copy to it (2340918). Run alone on this top's ``6_final``, that step 
 at 16 ps of clock slew and 135 ps at the copy's input on placement-estimated wires (clock_split_repeat); it has not
 been through a routed ECO or a sign-off.
 
-Scan shift passed at both levels (all eleven top chains in 3,736 s, beside the top's sign-off). Flat timing started
-at 16:01 UTC.
+Scan shift passed at both levels (all eleven top chains in 3,736 s, beside the top's sign-off). Flat timing
+(16:01 to 16:40 UTC, two runs at a time) gave FLAT TIMING PASS in both modes at SS and FF (release_flat_7):
+
+.. code-block:: text
+
+   mode   corner  check  scope      worst
+   func   ss      setup  design     25.9
+   func   ss      hold   design     23.5
+   func   ff      hold   design     4.8
+   shift  ss      setup  design     238.9
+   shift  ss      hold   design     27.5
+   shift  ff      hold   design     6.6
+   FLAT TIMING PASS
+
+The least partition group was +95.0 ps of setup (``cmd`` of ``u_slice_6``) and +4.8 ps of hold at FF (``ul`` of
+``u_slice_4``). The budget check on its legs failed (``make budget-legs``, run by hand, since the clone's make had
+read its Makefile before the target existed):
+
+.. code-block:: text
+
+   budget legs: 80 worst setup legs per group and instance compared with their maxima, 3 over
+     over: func ss cmd u_slice_6 u_slice_6/cmd_row[1]: outside 614.3 ps against 550 (constraints/hdpc_slice.func.sdc), flat slack 95.0 ps
+     over: func ss cmd u_slice_7 u_slice_7/cmd_row[1]: outside 613.9 ps against 550 (constraints/hdpc_slice.func.sdc), flat slack 96.1 ps
+     over: shift ss scan_in u_slice_0 u_slice_0/scan_in[0]: outside 2225.8 ps against 2160 (constraints/hdpc_slice.shift.sdc), flat slack 7488.1 ps
+
+The four-state reset simulation and the floorplan check passed. ``make`` ended with exit 2 (the top's sign-off)
+289 min after it started.
 
 Memory
 ------

@@ -103,3 +103,5 @@ clock_split_repeat,hdpc_top,5a6812a,ECO probe,,,,,,,,"seventh rebuild's top (rel
 release_top_8,hdpc_top,5a6812a,route,28.8,0,10.0,,0,,,"seventh rebuild's top on release_slice_7's views with e1c60ae, 13:11 to 14:56 UTC: after the tree's repair -41.2 ps setup and -26.9 ps hold (the stream input paths' setup and hold windows nearly closed: their capture registers' clock came 79 ps before the budget's reference register at SS and 99 ps after it at FF); global route -46.0 / -30.4 ps after repair; first ECO from -102.1 / -13.1 ps on extracted wires to an estimate of +5.9 / +10.0 ps, with one clock leaf split (see clock_split_repeat) and one DRT-1231 retry; second ECO +28.8 / +10.0 ps with 6 port skew buffers, its timer reading 343.9 ps of slew at the split copy's input; routes clean"
 release_top_8_signoff,hdpc_top,5a6812a,sign-off,28.8,,10.0,0,0,,20517,"whole sign-off of release_top_8 run by make with --record (8 threads, 15:0x to 16:01 UTC): SIGNOFF FAIL on electrical and clocks (28 passed): slew at the input of the first ECO's clock leaf copy clock_leaf_split_1/A 340.9 ps at SS, 340.2 at TT, 343.9 at FF (320); clock slew 101.5 ps at TT at u_unload_chain.chain_data[1][152] (60), the register left on the long-wire leaf; both fixed in the flow by 2340918 (clock_split_repeat); setup +28.8 ps at SS; hold +10.0 ps at FF in func and in shift (the scan_in paths repaired after e1c60ae), +27.5 ps at SS in shift; port skew 39.6 ps; IR 1.934% VDD, 1.430% VSS; 414.5 mW; DRC, LVS and routing clean"
 release_scan_7,both,5a6812a,scan shift,,,,,,,,"make scan-shift in the seventh rebuild: SCAN SHIFT PASS at both levels; the partition's 8 chains; all eleven top chains on release_top_8's netlist (3,736 s, beside the top's sign-off)"
+release_flat_7,both,5a6812a,flat timing,25.9,,4.8,,,,,"make flat-timing in the seventh rebuild (release_top_8 with release_slice_7, FLAT_JOBS=2, 16:01 to 16:40 UTC): FLAT TIMING PASS in both modes at SS and FF; func setup +25.9 ps at SS (least partition group +95.0 ps, cmd of u_slice_6), hold +23.5 ps at SS and +4.8 ps at FF (u_slice_4 ul); shift setup +238.9 ps, hold +27.5 ps at SS and +6.6 ps at FF; make budget-legs: BUDGET LEGS FAIL, 3 of 80 legs over: cmd of u_slice_6 and u_slice_7 at 614.3 and 613.9 ps against 550 (flat slack +95.0 and +96.1 ps), scan_in[0] of u_slice_0 in shift at 2225.8 ps against 2160 (flat slack +7488.1 ps)"
+release_rebuild_7,both,5a6812a,rebuild,,,,,,,,"make -k -j2 signoff FLAT_JOBS=2 SIGNOFF_THREADS=8 in a fresh clone of 776c28e (e1c60ae pulled in at 13:01 before any top stage, the partition's views committed and pulled in before the top's sign-off), uninterrupted: 289 min from 11:46 to the end of make (exit 2, signoff-top failed); partition SIGNOFF PASS, top SIGNOFF FAIL (electrical, clocks), SCAN SHIFT PASS at both levels, FLAT TIMING PASS, RESET FOUR-STATE PASS, FLOORPLAN PASS"

@@ -117,9 +117,10 @@ empty build/:
 | release_top_8_signoff | whole sign-off of release_top_8 (`--record`, run by make) | SIGNOFF FAIL on `electrical` and `clocks` | 340.9 ps of slew at SS at the input of the first ECO's clock leaf copy (320), hung on a long-wire buffer's input net; 101.5 ps of clock slew at TT on the register left on that leaf (60); every other check passes: setup +28.8 ps, hold +10.0 ps at FF in func and shift, port skew 39.6 ps, IR 1.934%, 414.5 mW, DRC, LVS and routing clean |
 | clock_split_repeat | the first ECO's clock leaf split alone, changed to repeat the leaf's own net beside its loads (2340918), on release_top_8's `6_final` | not routed | both slow registers behind the copy at 16 ps of clock slew, 135 ps at the copy's input (placement estimate) |
 | release_scan_7 | scan shift of the seventh rebuild | SCAN SHIFT PASS at both levels | 8 partition chains; all eleven top chains (3,736 s) |
+| release_flat_7 | flat timing of the seventh rebuild, both netlists and SPEFs | FLAT TIMING PASS in both modes at SS and FF | func setup +25.9 ps at SS (least group +95.0 ps), hold +23.5 ps at SS and +4.8 ps at FF; shift hold +27.5 and +6.6 ps; `make budget-legs` fails with 3 of 80 legs over (north pair `cmd` 614.3 ps against 550; `u_slice_0` `scan_in` in shift 2225.8 ps against 2160) |
 
-`make -k -j2 signoff FLAT_JOBS=2` took 3 h 20 min to the top's failed sign-off in the first rebuild and 3 h 39 min
-in the third, the partition's sign-off and scan shift running beside the top's flow. The fourth stopped twice (a
+`make -k -j2 signoff FLAT_JOBS=2` took 3 h 20 min to the top's failed sign-off in the first rebuild, 3 h 39 min
+in the third and 4 h 49 min to the end of every step in the seventh (with `SIGNOFF_THREADS=8`), the partition's sign-off and scan shift running beside the top's flow. The fourth stopped twice (a
 script error in the partition's ECO, and the memory that killed the top's second ECO once) and ran on from the stage
 that stopped, so its wall time is not a figure for the release. The fifth ran without a stop; its partition's
 sign-off failed at 80 min, so make did not start the top's sign-off, which was run by hand. Flat timing has not run to the end on a rebuilt
@@ -222,25 +223,26 @@ Open:
 
 - The `cmd` inputs of the north pair take 564.4 ps outside against their rebudgeted 550 ps on the closure build
   (flat slack +130.4 ps). On the third rebuild's top four groups run over: `cmd` 565.9 ps (550), `ld` 560.4 ps
-  (540), `ul_in` 506.5 ps (420) and `ul_out` 751.7 ps (480), all with positive flat slack (release_flat_3).
+  (540), `ul_in` 506.5 ps (420) and `ul_out` 751.7 ps (480), all with positive flat slack (release_flat_3). On the
+  seventh rebuild's top the north pair's `cmd` takes 614.3 ps against 550 (flat slack +95.0 ps; release_flat_7).
+  `make budget-legs` lists every leg over its maximum and fails while any stands.
 - A shorter clock trunk up the spine was tried at the tree stage (runs/hdpc_top_trunk.rst). It cut insertion by
   70 ps but hold cells by only 3%, and it was not taken into the flow.
 - In shift mode OpenSTA passes no clock through a clock gate whose test enable is held at 1, so the flat shift runs
   time only the registers outside gated branches (2,688 of the partition's 3,019 registers have no clock there).
   The sign-off times every register at each level.
-- Release 1.0 is not tagged. Five clean rebuilds each missed (see Release rebuild). The top's slew miss of the
-  third is fixed by moving each new hold cell to its loads (hold_move on that rebuild's database, and on the fourth rebuild's whole top, release_top_5, whose sign-off passed every check but the two that follow from its partition). The
-  fourth rebuild's partition missed clock slew on one leaf of the gated symbol clock (86.7 ps at TT against 60) and
-  slew by 3 ps at two pins; splitting the leaf after routing made hold fail (slice_eco_fix), so the fix belongs in
-  the tree: leaves of at most ten registers within 30 um (committed after cts_cluster, whose partial sign-off passed
-  with clock slew 40.8 ps). The fifth rebuild's partition missed setup by 17.0 ps, hold by 2.7 ps and clock slew by
-  0.7 ps; the two-pass ECO with the clock pin move passed those checks on its routed database (eco_two_pass), and is
-  committed. The sixth rebuild's partition passed its whole sign-off after its ECO's second pass was run again with
-  the reroute of nets left in violations (f08dd9a); its top, built again from the tree with a driver beside each
-  partition clock pin (938b49a), was built, but its sign-off was stopped by the session's end without a verdict;
-  the flat func runs had read every partition group positive at both corners (release_flat_6). A clean,
-  uninterrupted rebuild that passes at both levels, `--release` at both, the hand-off manifest and the tag remain.
-  `--release` also fails while any pending row stands, and budget_legs is one.
+- Release 1.0 is not tagged. Seven clean rebuilds each missed (see Release rebuild). The top's slew miss of the
+  third is fixed by moving each new hold cell to its loads (hold_move, and release_top_5). The fourth rebuild's
+  partition missed clock slew on one leaf and slew by 3 ps; its tree now builds leaves of at most ten registers
+  within 30 um (cts_cluster). The fifth rebuild's partition missed setup, hold and clock slew; the two-pass ECO with
+  the clock pin move is committed (eco_two_pass). The sixth rebuild's partition passed after the ECO's reroute of
+  nets left in violations (f08dd9a); its top missed shift hold at FF by 6.4 ps on the tester's `scan_in[6]` into
+  `u_slice_0` (release_top_7_signoff), a path that no top stage repaired, now seen by hold repair (e1c60ae). The
+  seventh rebuild ran uninterrupted: its partition, scan shift and shift hold passed, and its top failed slew and
+  clock slew on one clock leaf that its first ECO split badly (release_top_8_signoff), now handled by repeating the
+  leaf's net (2340918; the split step alone checked on that top, clock_split_repeat). A clean, uninterrupted
+  rebuild that passes at both levels, `--release` at both, the hand-off manifest and the tag remain. `--release`
+  also fails while any pending row stands, and budget_legs is one.
 - On the fifth rebuild the partition's FF view asked 20.7 ps less hold at `u_slice_1/ld_row[3]` than the partition
   itself does with the 35 ps clock edge that the top delivers (5.6 ps from the edge, which the views took as ideal,
   15.1 ps from the 5% derates of the partition's SDC, which the views' checks leave out), and flat timing failed hold
