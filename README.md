@@ -254,6 +254,12 @@ Open:
   with every `ld` group at 27.1 ps or more (release_flat_6, a run that did not end); a full flat verdict is open. The views' edge holds
   only where the top drives each partition's clock pin from beside it: on the sixth rebuild's first top run four
   pins read up to 300.6 ps at SS (slice_clock_slew), fixed in the top's tree (938b49a).
+- The load stream's input paths have little room between setup at SS and hold at FF. On the seventh rebuild's top
+  the registers that capture `s_axis` came 79 ps before the budget's reference register at SS and 99 ps after it at
+  FF, since their clock branch is mostly wire; global route's repair left -46.0 ps of setup and -30.4 ps of hold
+  there, and only the ECOs on extracted wires closed them (release_top_8). Nothing in the tree yet keeps that branch
+  alike in its corners.
+- The top's static IR drop on VDD reads 1.93 to 1.95% against 2% on the sixth and seventh rebuilds.
 - The fifth rebuild's top (release_top_6_signoff) passed with thin margins: port skew 48.2 ps against 50, hold
   +1.1 ps at FF in shift mode on `scan_in[4]` into `u_slice_0`, worst slew 314.4 ps against 320.
 - The flow does not repeat bit for bit, so each rebuild gives a slightly different layout, and the partition's
