@@ -703,8 +703,12 @@ rebuild's top had missed by 6.4 ps (so e1c60ae did its work), and +27.5 ps at SS
 1.934% on VDD (2%); 414.5 mW; DRC, LVS and routing clean. The split now repeats the leaf's own net beside its
 loads when the leaf's input net has its driver farther from the copy than the leaf itself, and moves every load
 nearer the copy to it (2340918). Run alone on this top's ``6_final``, that step put both registers behind the copy,
-at 16 ps of clock slew and 135 ps at the copy's input on placement-estimated wires (clock_split_repeat); it has not
-been through a routed ECO or a sign-off.
+at 16 ps of clock slew and 135 ps at the copy's input on placement-estimated wires (clock_split_repeat). Then, in
+a build of its own, this top's ``6_final`` went through both ECOs of 2340918 (clock_split_routed): on the first
+ECO's routed and extracted wires the second ECO's timer, which on the rebuild had read 343.9 ps at the old copy's
+input where sign-off read 340.9 ps, read no pin over the slew limit and no register clock pin over 60 ps at SS but
+the eight partition clock pins (about 82 ps, as on every top since 938b49a, and not counted by sign-off's clock
+slew). That database has not been signed off.
 
 Scan shift passed at both levels (all eleven top chains in 3,736 s, beside the top's sign-off). Flat timing
 (16:01 to 16:40 UTC, two runs at a time) gave FLAT TIMING PASS in both modes at SS and FF (release_flat_7):

@@ -116,6 +116,7 @@ empty build/:
 | release_top_8 | seventh rebuild: top flow on release_slice_7's views with e1c60ae, 13:11 to 14:56 UTC | built | global route -46.0 ps setup and -30.4 ps hold after repair, on the load stream's inputs; first ECO estimate +5.9 / +10.0 ps with one clock leaf split; second ECO +28.8 / +10.0 ps with 6 port skew buffers; routes clean |
 | release_top_8_signoff | whole sign-off of release_top_8 (`--record`, run by make) | SIGNOFF FAIL on `electrical` and `clocks` | 340.9 ps of slew at SS at the input of the first ECO's clock leaf copy (320), hung on a long-wire buffer's input net; 101.5 ps of clock slew at TT on the register left on that leaf (60); every other check passes: setup +28.8 ps, hold +10.0 ps at FF in func and shift, port skew 39.6 ps, IR 1.934%, 414.5 mW, DRC, LVS and routing clean |
 | clock_split_repeat | the first ECO's clock leaf split alone, changed to repeat the leaf's own net beside its loads (2340918), on release_top_8's `6_final` | not routed | both slow registers behind the copy at 16 ps of clock slew, 135 ps at the copy's input (placement estimate) |
+| clock_split_routed | release_top_8's `6_final` through both ECOs of 2340918, routed and extracted, outside the rebuild | not signed off | the second ECO's timer, which read 343.9 ps at the old copy's input where sign-off read 340.9, reads no pin over the slew limit and no register clock pin over 60 ps at SS; estimate +27.8 ps setup, +10.0 ps hold |
 | release_scan_7 | scan shift of the seventh rebuild | SCAN SHIFT PASS at both levels | 8 partition chains; all eleven top chains (3,736 s) |
 | release_flat_7 | flat timing of the seventh rebuild, both netlists and SPEFs | FLAT TIMING PASS in both modes at SS and FF | func setup +25.9 ps at SS (least group +95.0 ps), hold +23.5 ps at SS and +4.8 ps at FF; shift hold +27.5 and +6.6 ps; `make budget-legs` fails with 3 of 80 legs over (north pair `cmd` 614.3 ps against 550; `u_slice_0` `scan_in` in shift 2225.8 ps against 2160) |
 
@@ -240,7 +241,7 @@ Open:
   `u_slice_0` (release_top_7_signoff), a path that no top stage repaired, now seen by hold repair (e1c60ae). The
   seventh rebuild ran uninterrupted: its partition, scan shift and shift hold passed, and its top failed slew and
   clock slew on one clock leaf that its first ECO split badly (release_top_8_signoff), now handled by repeating the
-  leaf's net (2340918; the split step alone checked on that top, clock_split_repeat). A clean, uninterrupted
+  leaf's net (2340918; checked through both routed ECOs on that top, clock_split_routed, but not signed off). A clean, uninterrupted
   rebuild that passes at both levels, `--release` at both, the hand-off manifest and the tag remain. `--release`
   also fails while any pending row stands, and budget_legs is one.
 - On the fifth rebuild the partition's FF view asked 20.7 ps less hold at `u_slice_1/ld_row[3]` than the partition
