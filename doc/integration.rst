@@ -361,31 +361,39 @@ Open items and known weaknesses
 ===============================
 
 One row stands in the pending list (``budget_legs``). After the partition and the top were closed again on the
-rebudgeted table, the ``cmd`` inputs of the north pair take longer outside than their new budget. Every other group
-of every copy stays within its maximum.
+rebudgeted table, the ``cmd`` inputs of the north pair take longer outside than their new budget, and on the
+seventh clean rebuild so does the tester's ``scan_in[0]`` into ``u_slice_0`` in shift. ``make budget-legs``
+compares each group's worst leg with its maximum and lists these:
 
-.. figure-source: signoff/pending, build/flat_timing/func_ss.legs.tsv (leg outside, on top_eco_8 and slice_signoff_6), build/flat_timing/flat_timing.tsv (flat slack)
+.. figure-source: signoff/pending, build/flat_timing/budget_legs.txt and build/flat_timing/flat_timing.tsv of the seventh clean rebuild (release_flat_7); top_eco_8 for the closure build
 
-============  =====  ================  ===========  ==========  ===============
-row           group  leg outside (ps)  budget (ps)  copy        flat slack (ps)
-============  =====  ================  ===========  ==========  ===============
-budget_legs   cmd    564.4             550          u_slice_6   +130.4
-budget_legs   cmd    563.9             550          u_slice_7   +131.1
-============  =====  ================  ===========  ==========  ===============
+============  =========  ================  ===========  ==========  ===============  ===============
+row           group      leg outside (ps)  budget (ps)  copy        flat slack (ps)  build
+============  =========  ================  ===========  ==========  ===============  ===============
+budget_legs   cmd        614.3             550          u_slice_6   +95.0            seventh rebuild
+budget_legs   cmd        613.9             550          u_slice_7   +96.1            seventh rebuild
+budget_legs   scan_in    2225.8 (shift)    2160         u_slice_0   +7488.1          seventh rebuild
+budget_legs   cmd        564.4             550          u_slice_6   +130.4           closure build
+budget_legs   cmd        563.9             550          u_slice_7   +131.1           closure build
+============  =========  ================  ===========  ==========  ===============  ===============
 
-The miss costs nothing on this die: flat timing across both levels on the final layout passes at SS and FF in both
-modes, with setup +23.6 ps at SS, hold +8.0 ps at FF, and the least partition pin group +10.1 ps (hold at FF on the
-``ul`` pins of ``u_slice_5``). It matters if you build your own top around the partition with its constraint set:
-the ``cmd`` budget of 550 ps then promises more than this top gives the north pair.
+The misses cost nothing on this die: flat timing across both levels passes at SS and FF in both modes on the
+closure build (setup +23.6 ps at SS, hold +8.0 ps at FF) and on the seventh clean rebuild (setup +25.9 ps, hold
++4.8 ps at FF on the ``ul`` pins of ``u_slice_4``). They matter if you build your own top around the partition with
+its constraint set: the ``cmd`` budget of 550 ps then promises more than this top gives the north pair.
 
-The release itself is open too (``release_rebuild``). Five clean rebuilds each missed, since the flow does not
+The release itself is open too (``release_rebuild``). Seven clean rebuilds each missed, since the flow does not
 repeat bit for bit: the first the top's clock port skew, the second the partition's setup by 3.3 ps, the third the
 top's slew limit on ten nets behind hold cells (worst 378.9 ps against 320), the fourth the partition's clock slew on
 one leaf (86.7 ps at TT against 60) and its slew by 3 ps, the fifth the partition's setup by 17.0 ps, its hold by
-2.7 ps and its clock slew by 0.7 ps. The flow now moves each new hold cell at the top to its loads, builds the
-partition's tree from smaller leaves, and runs the partition's ECO in two passes, the second on extracted wires;
-each fix has been seen to pass on one layout, not yet in one clean rebuild. The third rebuild's partition, which this guide describes, passed its whole sign-off and
-``signoff run --release``.
+2.7 ps and its clock slew by 0.7 ps, the sixth the top's hold in shift at FF by 6.4 ps on the tester's ``scan_in[6]``
+into ``u_slice_0``, and the seventh the top's slew (340.9 ps) and clock slew (101.5 ps at TT) on one clock leaf that
+its first ECO had split by a copy on a far input net. The flow now moves each new hold cell at the top to its loads,
+builds the partition's tree from smaller leaves, runs the partition's ECO in two passes, the second on extracted
+wires, lets the top's hold repair see the paths into the partitions' ``scan_in``, and splits a clock leaf of a
+long-wire buffer by a repeater beside its loads. The seventh rebuild's partition passed its whole sign-off, scan
+shift passed at both levels and flat timing passed in both modes; the last fix has been seen to work through both
+top ECOs on that rebuild's top, not yet in a sign-off.
 
 Other weaknesses that you should know:
 
@@ -396,7 +404,8 @@ Other weaknesses that you should know:
   33 ps of hold uncertainty in place of 8, only when the partition is read as its view; on that top the path then
   read -14.1 ps, for the top's ECO to repair. At SS the share is not covered, where flat hold at the partitions'
   inputs had 45.0 ps or more (release_flat_5). Keep that margin when you time against the views, and time the
-  partition's inputs flat as well. A clean rebuild with the margin has not yet been judged by flat timing.
+  partition's inputs flat as well. On the seventh clean rebuild, built with the margin, flat hold at the ``ld``
+  inputs read 27.5 ps or more at FF, and the least group 4.8 ps (release_flat_7).
 
 * Timing, power and drop rest on the SRAMs' typical-only views and estimated power (see SRAMs).
 * Figures at the top rest on the partition's views. Flat timing with both netlists and their parasitics stands
