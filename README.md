@@ -59,7 +59,11 @@ The seventh rebuild ran without a stop: its partition passed its whole sign-off 
 +23.4 ps, hold +8.5 ps) and scan shift, and its top passed shift hold with the fix (+10.0 ps) but failed
 `electrical` and `clocks` on one clock leaf that the first ECO had split by hanging a copy of a long-wire buffer on
 that buffer's own far input net (340.9 ps of slew at the copy's input, 101.5 ps of clock slew on the register left
-behind; release_top_8_signoff). The split now repeats the leaf's net beside its loads in that case (2340918).
+behind; release_top_8_signoff). Its scan shift passed at both levels and its flat timing in both modes at SS and
+FF (release_flat_7), in 289 min in all. The split now repeats the leaf's net beside its loads in that case
+(2340918); through both routed ECOs on that top the flow's timer, which had matched sign-off within 3 ps there,
+reads no slew miss (clock_split_routed), but no sign-off has yet judged it. The next step is an eighth
+uninterrupted rebuild.
 The partition's port budgets were rebudgeted once from flat timing
 (runs/rebudget.rst). The RTL is frozen at commit 4a7c7f9, with the top's scan ports widened after it at 5a6812a
 (runs/rtl_freeze.rst). Each figure below names the run that made it; the Release rebuild table gives the
