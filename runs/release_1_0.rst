@@ -708,7 +708,7 @@ a build of its own, this top's ``6_final`` went through both ECOs of 2340918 (cl
 ECO's routed and extracted wires the second ECO's timer, which on the rebuild had read 343.9 ps at the old copy's
 input where sign-off read 340.9 ps, read no pin over the slew limit and no register clock pin over 60 ps at SS but
 the eight partition clock pins (about 82 ps, as on every top since 938b49a, and not counted by sign-off's clock
-slew). That database has not been signed off.
+slew). The second ECO's route ended clean. That database has not been signed off.
 
 Scan shift passed at both levels (all eleven top chains in 3,736 s, beside the top's sign-off). Flat timing
 (16:01 to 16:40 UTC, two runs at a time) gave FLAT TIMING PASS in both modes at SS and FF (release_flat_7):

@@ -105,5 +105,5 @@ release_top_8_signoff,hdpc_top,5a6812a,sign-off,28.8,,10.0,0,0,,20517,"whole sig
 release_scan_7,both,5a6812a,scan shift,,,,,,,,"make scan-shift in the seventh rebuild: SCAN SHIFT PASS at both levels; the partition's 8 chains; all eleven top chains on release_top_8's netlist (3,736 s, beside the top's sign-off)"
 release_flat_7,both,5a6812a,flat timing,25.9,,4.8,,,,,"make flat-timing in the seventh rebuild (release_top_8 with release_slice_7, FLAT_JOBS=2, 16:01 to 16:40 UTC): FLAT TIMING PASS in both modes at SS and FF; func setup +25.9 ps at SS (least partition group +95.0 ps, cmd of u_slice_6), hold +23.5 ps at SS and +4.8 ps at FF (u_slice_4 ul); shift setup +238.9 ps, hold +27.5 ps at SS and +6.6 ps at FF; make budget-legs: BUDGET LEGS FAIL, 3 of 80 legs over: cmd of u_slice_6 and u_slice_7 at 614.3 and 613.9 ps against 550 (flat slack +95.0 and +96.1 ps), scan_in[0] of u_slice_0 in shift at 2225.8 ps against 2160 (flat slack +7488.1 ps)"
 release_rebuild_7,both,5a6812a,rebuild,,,,,,,,"make -k -j2 signoff FLAT_JOBS=2 SIGNOFF_THREADS=8 in a fresh clone of 776c28e (e1c60ae pulled in at 13:01 before any top stage, the partition's views committed and pulled in before the top's sign-off), uninterrupted: 289 min from 11:46 to the end of make (exit 2, signoff-top failed); partition SIGNOFF PASS, top SIGNOFF FAIL (electrical, clocks), SCAN SHIFT PASS at both levels, FLAT TIMING PASS, RESET FOUR-STATE PASS, FLOORPLAN PASS"
-clock_split_routed,hdpc_top,5a6812a,ECO probe,2.3,0,9.0,,,,,"release_top_8's 6_final through the first ECO of 2340918 (its route stopped once on DRT-1231 and ran again) and the second ECO, outside the rebuild in a build of its own: the split moved both slow registers behind a copy repeating the leaf's net; on the first ECO's extracted wires the second ECO's timer read no pin over the slew limit (the rebuild's own read 343.9 ps at the copy's input, and sign-off 340.9 ps) and no register clock pin over 60 ps at SS but the eight partition clock pins (81.6 to 82.9 ps, as in the rebuild); setup +2.3 ps and hold +9.0 ps before the second ECO, estimate +27.8 / +10.0 ps after it; not signed off"
+clock_split_routed,hdpc_top,5a6812a,ECO probe,2.3,0,9.0,,,,,"release_top_8's 6_final through the first ECO of 2340918 (its route stopped once on DRT-1231 and ran again) and the second ECO, outside the rebuild in a build of its own: the split moved both slow registers behind a copy repeating the leaf's net; on the first ECO's extracted wires the second ECO's timer read no pin over the slew limit (the rebuild's own read 343.9 ps at the copy's input, and sign-off 340.9 ps) and no register clock pin over 60 ps at SS but the eight partition clock pins (81.6 to 82.9 ps, as in the rebuild); setup +2.3 ps and hold +9.0 ps before the second ECO, estimate +27.8 / +10.0 ps after it; the second ECO's route ended with 0 violations; not signed off"
 ci_dbebbcf,both,5a6812a,CI,,,,,,,,.ci/run with make -j3 --output-sync=target test in a clean clone of dbebbcf (the scan_in hold repair and the clock leaf split fix in the top's flow; make budget-legs) with an empty HOME: passed in 793 s beside an ECO run
