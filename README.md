@@ -299,7 +299,8 @@ minutes more in eco_two_pass), and `make hdpc_top-gds hdpc_top-spef` takes the t
 stages to GDS and SPEF (83 minutes more there). `make signoff` does both, runs the whole sign-off at each level (about 15 and 65
 minutes) and then `make scan-shift` (about 30 minutes, most of it building the top in Verilator) and
 `make flat-timing` (about 20 minutes a run, four runs, 8 GB a process; `FLAT_JOBS` sets how many run at once).
-`make handoff` collects the hand-off set into build/handoff with a manifest of files, runs, commit and checksums.
+`make budget-legs` then compares the worst leg of each partition port group in the flat runs with the partition's
+budget for it and fails on any leg over. `make handoff` collects the hand-off set into build/handoff with a manifest of files, runs, commit and checksums.
 
 | folder | contents |
 |---|---|
