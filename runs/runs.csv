@@ -107,3 +107,4 @@ release_flat_7,both,5a6812a,flat timing,25.9,,4.8,,,,,"make flat-timing in the s
 release_rebuild_7,both,5a6812a,rebuild,,,,,,,,"make -k -j2 signoff FLAT_JOBS=2 SIGNOFF_THREADS=8 in a fresh clone of 776c28e (e1c60ae pulled in at 13:01 before any top stage, the partition's views committed and pulled in before the top's sign-off), uninterrupted: 289 min from 11:46 to the end of make (exit 2, signoff-top failed); partition SIGNOFF PASS, top SIGNOFF FAIL (electrical, clocks), SCAN SHIFT PASS at both levels, FLAT TIMING PASS, RESET FOUR-STATE PASS, FLOORPLAN PASS"
 clock_split_routed,hdpc_top,5a6812a,ECO probe,2.3,0,9.0,,,,,"release_top_8's 6_final through the first ECO of 2340918 (its route stopped once on DRT-1231 and ran again) and the second ECO, outside the rebuild in a build of its own: the split moved both slow registers behind a copy repeating the leaf's net; on the first ECO's extracted wires the second ECO's timer read no pin over the slew limit (the rebuild's own read 343.9 ps at the copy's input, and sign-off 340.9 ps) and no register clock pin over 60 ps at SS but the eight partition clock pins (81.6 to 82.9 ps, as in the rebuild); setup +2.3 ps and hold +9.0 ps before the second ECO, estimate +27.8 / +10.0 ps after it; the second ECO's route ended with 0 violations; not signed off"
 ci_dbebbcf,both,5a6812a,CI,,,,,,,,.ci/run with make -j3 --output-sync=target test in a clean clone of dbebbcf (the scan_in hold repair and the clock leaf split fix in the top's flow; make budget-legs) with an empty HOME: passed in 793 s beside an ECO run
+ci_bbb873f,both,5a6812a,CI,,,,,,,,.ci/run with make -j3 --output-sync=target test in a clean clone of bbb873f (records of the seventh rebuild) with an empty HOME: passed in 721 s
