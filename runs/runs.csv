@@ -108,3 +108,6 @@ release_rebuild_7,both,5a6812a,rebuild,,,,,,,,"make -k -j2 signoff FLAT_JOBS=2 S
 clock_split_routed,hdpc_top,5a6812a,ECO probe,2.3,0,9.0,,,,,"release_top_8's 6_final through the first ECO of 2340918 (its route stopped once on DRT-1231 and ran again) and the second ECO, outside the rebuild in a build of its own: the split moved both slow registers behind a copy repeating the leaf's net; on the first ECO's extracted wires the second ECO's timer read no pin over the slew limit (the rebuild's own read 343.9 ps at the copy's input, and sign-off 340.9 ps) and no register clock pin over 60 ps at SS but the eight partition clock pins (81.6 to 82.9 ps, as in the rebuild); setup +2.3 ps and hold +9.0 ps before the second ECO, estimate +27.8 / +10.0 ps after it; the second ECO's route ended with 0 violations; not signed off"
 ci_dbebbcf,both,5a6812a,CI,,,,,,,,.ci/run with make -j3 --output-sync=target test in a clean clone of dbebbcf (the scan_in hold repair and the clock leaf split fix in the top's flow; make budget-legs) with an empty HOME: passed in 793 s beside an ECO run
 ci_bbb873f,both,5a6812a,CI,,,,,,,,.ci/run with make -j3 --output-sync=target test in a clean clone of bbb873f (records of the seventh rebuild) with an empty HOME: passed in 721 s
+leg_budget_check,hdpc_top,5a6812a,timing probe,,,,,,,,"release_top_8's routed 8_eco with its SPEF in OpenROAD, with leg_budgets.tcl's output delay at each partition input pin against the partition's clock pin (view insertion 341.0 ps + budget) and no margin: the check read each group's worst leg 22 to 31 ps shorter than release_flat_7 on every instance (north pair cmd 589.6 against 614.3; u_slice_2 every group 30.4 short) and the tester's scan_in into u_slice_0 36 ps shorter; OpenSTA took no clock uncertainty off these checks; margins of 30 and 40 ps taken from this"
+leg_budget_grt,hdpc_top,5a6812a,global route probe,-77.0,-1498.7,-31.2,,,,,"release_top_8's 4_2_cts through cts_repair and global route of 013023e (leg checks in every repair stage) outside the rebuild: cts_repair ended at -44.7 ps setup on the s_axis window (28 endpoints; release_top_8 -41.2) and hold -26.9 ps as before, with no leg check failing; global route's setup repair ended with the tester's scan_in[5] leg as its worst endpoint at +60.3 ps on estimates, and after the incremental route -77.0 ps on the s_axis window (101 endpoints; release_top_8 -46.0 ps, 101 endpoints), hold -31.2 ps; not routed further"
+ci_013023e,both,5a6812a,CI,,,,,,,,.ci/run with make -j3 --output-sync=target test in a clean clone of 013023e (leg checks in the top flow) with an empty HOME: passed in 807 s beside the eighth rebuild's partition route
