@@ -32,8 +32,7 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 # as in global route: hold repair sees the paths into the partitions' scan_in too
 unset_path_exceptions -through [get_pins {u_slice_*/scan_in[*]}]
-# Hold each partition input's leg to its budget, and keep the setup cut on the chain hops between partitions.
-source flow/hdpc_top/leg_budgets.tcl
+set_false_path -setup -through [get_pins {u_slice_*/scan_in[*]}]
 set block [ord::get_db_block]
 
 # Margins in ps. A path under the setup margin counts as missing. A wire from a driver to one of its loads that

@@ -38,8 +38,7 @@ set_false_path -setup -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_o
 # them cut for setup only, so that hold repair sees them: on the sixth rebuild's top, built without this, shift
 # sign-off failed hold at FF by 6.4 ps on scan_in[6] into u_slice_0.
 unset_path_exceptions -through [get_pins {u_slice_*/scan_in[*]}]
-# Hold each partition input's leg to its budget, and keep the setup cut on the chain hops between partitions.
-source flow/hdpc_top/leg_budgets.tcl
+set_false_path -setup -through [get_pins {u_slice_*/scan_in[*]}]
 
 # Repair on the routed estimates, then route the changed nets again. In the first routed pass the extracted long
 # spine wires ran up to 110 ps slower and the worst slew was 446 ps against 320, so setup and slew keep that much

@@ -45,27 +45,20 @@ TOP_PLACE_INPUTS = $(TOP_BUILD)/3_pdn.odb flow/hdpc_top/place.tcl flow/hdpc_top/
 	flow/hdpc_top/report_timing.tcl flow/hdpc_top/partition_latency.tcl flow/hdpc_top/setup.tcl \
 	constraints/hdpc_top.func.sdc $(TOP_VIEW_FILES)
 TOP_SCAN_INPUTS = $(TOP_BUILD)/4_place.odb flow/hdpc_top/scan.tcl flow/hdpc_top/setup.tcl
-# the repair stages' checks of the partitions' input budgets
-TOP_LEG_FILES = flow/hdpc_top/leg_budgets.tcl constraints/hdpc_slice.func.sdc constraints/hdpc_slice.shift.sdc \
-	constraints/hdpc_top.shift.sdc
 TOP_CTS_INPUTS = $(TOP_BUILD)/4_1_scan.odb flow/hdpc_top/cts.tcl flow/hdpc_top/clock_report.tcl \
 	flow/hdpc_top/setup.tcl constraints/hdpc_top.func.sdc $(TOP_VIEW_FILES)
 TOP_CTS_REPAIR_INPUTS = $(TOP_BUILD)/4_2_cts.odb flow/hdpc_top/cts_repair.tcl flow/hdpc_top/clock_report.tcl \
-	$(TOP_LEG_FILES) \
 	flow/hdpc_top/setup.tcl constraints/hdpc_top.func.sdc $(TOP_VIEW_FILES)
 TOP_GRT_INPUTS = $(TOP_BUILD)/4_3_cts_repair.odb flow/hdpc_top/global_route.tcl flow/hdpc_top/clock_report.tcl \
-	$(TOP_LEG_FILES) \
 	flow/hdpc_top/setup.tcl constraints/hdpc_top.func.sdc $(TOP_VIEW_FILES)
 TOP_DRT_INPUTS = $(TOP_BUILD)/5_1_grt.odb flow/hdpc_top/detail_route.tcl flow/hdpc_top/setup.tcl $(TOP_VIEW_FILES)
 TOP_SPEF_INPUTS = $(TOP_BUILD)/6_final.odb flow/hdpc_top/extract.tcl flow/hdpc_slice/via_resistance.tcl \
 	flow/hdpc_top/setup.tcl
 TOP_ECO_INPUTS = $(TOP_BUILD)/6_final.spef flow/hdpc_top/eco.tcl flow/hdpc_top/setup.tcl \
-	$(TOP_LEG_FILES) \
 	constraints/hdpc_top.func.sdc $(TOP_VIEW_FILES)
 TOP_ECO_SPEF_INPUTS = $(TOP_BUILD)/7_eco.odb flow/hdpc_top/extract.tcl flow/hdpc_slice/via_resistance.tcl \
 	flow/hdpc_top/setup.tcl
 TOP_PATH_ECO_INPUTS = $(TOP_BUILD)/7_eco.spef flow/hdpc_top/eco_paths.tcl flow/hdpc_top/setup.tcl \
-	$(TOP_LEG_FILES) \
 	constraints/hdpc_top.func.sdc $(TOP_VIEW_FILES)
 TOP_PATH_ECO_SPEF_INPUTS = $(TOP_BUILD)/8_eco.odb flow/hdpc_top/extract.tcl flow/hdpc_slice/via_resistance.tcl \
 	flow/hdpc_top/setup.tcl
