@@ -111,3 +111,9 @@ ci_bbb873f,both,5a6812a,CI,,,,,,,,.ci/run with make -j3 --output-sync=target tes
 leg_budget_check,hdpc_top,5a6812a,timing probe,,,,,,,,"release_top_8's routed 8_eco with its SPEF in OpenROAD, with leg_budgets.tcl's output delay at each partition input pin against the partition's clock pin (view insertion 341.0 ps + budget) and no margin: the check read each group's worst leg 22 to 31 ps shorter than release_flat_7 on every instance (north pair cmd 589.6 against 614.3; u_slice_2 every group 30.4 short) and the tester's scan_in into u_slice_0 36 ps shorter; OpenSTA took no clock uncertainty off these checks; margins of 30 and 40 ps taken from this"
 leg_budget_grt,hdpc_top,5a6812a,global route probe,-77.0,-1498.7,-31.2,,,,,"release_top_8's 4_2_cts through cts_repair and global route of 013023e (leg checks in every repair stage) outside the rebuild: cts_repair ended at -44.7 ps setup on the s_axis window (28 endpoints; release_top_8 -41.2) and hold -26.9 ps as before, with no leg check failing; global route's setup repair ended with the tester's scan_in[5] leg as its worst endpoint at +60.3 ps on estimates, and after the incremental route -77.0 ps on the s_axis window (101 endpoints; release_top_8 -46.0 ps, 101 endpoints), hold -31.2 ps; not routed further"
 ci_013023e,both,5a6812a,CI,,,,,,,,.ci/run with make -j3 --output-sync=target test in a clean clone of 013023e (leg checks in the top flow) with an empty HOME: passed in 807 s beside the eighth rebuild's partition route
+release_slice_8,hdpc_slice,5a6812a,rebuild,21.8,,10.0,,0,,,"eighth rebuild (fresh clone of facba97, make -k -j2 signoff FLAT_JOBS=2 SIGNOFF_THREADS=8 from 17:41 UTC; 013023e pulled in at 18:05 before any top stage): partition flow to views in 98 min; global route -88.4 ps setup and -9.5 ps hold after repair (3 setup endpoints); second ECO pass estimate +21.8 ps setup, +10.0 ps hold; routes clean; views and plain SDCs committed (3785b09) and pulled in before the top's sign-off; insertion 345.0 / 256.2 / 206.9 ps at SS / TT / FF"
+release_slice_8_signoff,hdpc_slice,5a6812a,signoff,22.3,,10.0,,0,,25526,"whole sign-off of release_slice_8 (--record, run by make): SIGNOFF PASS; setup +22.3 ps at SS, hold +10.0 ps at FF, clock slew 27.4 ps, clock skew 68.7 ps, port skew 24.3 ps, IR 0.374%, 50.1 mW, DRC and routing clean; scan shift of its 8 chains PASS"
+release_top_9,hdpc_top,5a6812a,rebuild,10.6,,10.0,,0,,,"eighth rebuild: top flow with the leg checks of 013023e on release_slice_8's views, 19:21 to 20:38 UTC: tree repair -26.2 ps on the s_axis window (25 endpoints); global route -56.6 ps setup and +7.3 ps hold after repair, every miss on the s_axis window; first ECO from -90.9 / -16.4 ps to an estimate of +6.1 / +10.0 ps with no clock leaf split; second ECO estimate +10.6 / +10.0 ps with 10 port skew buffers; routes clean"
+release_top_9_signoff,hdpc_top,5a6812a,signoff,9.2,,-20.2,,0,,224725,"whole sign-off of release_top_9 (--record, run by make, 8 threads, 74 min): SIGNOFF FAIL on slack only: hold at FF -8.6 ps in func at u_slice_0/ld_sel[2] from u_load_chain.ld_sel[11] (10 endpoints), and in shift -20.2 ps at FF and -6.4 ps at TT from scan_in[7] into u_slice_0 (18 endpoints); every other check passes: setup +9.2 ps at SS, port skew 35.9 ps, clock slew 32.3 ps, IR 1.940% (2%), 415.4 mW, DRC, LVS and routing clean; the flow had read +9.7 ps of hold because the leg checks' output delays had removed the views' checks at those pins (leg_hold_probe)"
+leg_hold_probe,hdpc_top,5a6812a,timing probe,,,-8.6,,,,,"release_top_9's routed 8_eco with its SPEF in OpenROAD: with the functional SDC alone the timer reads hold -8.6 ps at FF at u_slice_0/ld_sel[2] and -20.1 ps on the path from scan_in[7] into u_slice_0 (sign-off -8.6 and -20.2); with an output delay (-max) at those pins report_checks finds no hold path there and the setup check at the pin is the output delay's alone, and unset_output_delay did not bring the checks back; set_max_delay -to the pin keeps the view's hold check (-8.6 ps) and counts the view's setup time into its required time (174.5 ps at u_slice_6/cmd_row[1], 179.5 ps at u_slice_0/ld_sel[2])"
+release_scan_8,both,5a6812a,scan shift,,,,,,,,"scan shift of the eighth rebuild: SCAN SHIFT PASS at both levels; 8 partition chains; all eleven top chains of release_top_9 (3,276.6 s, beside the top's sign-off)"
