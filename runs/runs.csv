@@ -117,3 +117,6 @@ release_top_9,hdpc_top,5a6812a,rebuild,10.6,,10.0,,0,,,"eighth rebuild: top flow
 release_top_9_signoff,hdpc_top,5a6812a,signoff,9.2,,-20.2,,0,,224725,"whole sign-off of release_top_9 (--record, run by make, 8 threads, 74 min): SIGNOFF FAIL on slack only: hold at FF -8.6 ps in func at u_slice_0/ld_sel[2] from u_load_chain.ld_sel[11] (10 endpoints), and in shift -20.2 ps at FF and -6.4 ps at TT from scan_in[7] into u_slice_0 (18 endpoints); every other check passes: setup +9.2 ps at SS, port skew 35.9 ps, clock slew 32.3 ps, IR 1.940% (2%), 415.4 mW, DRC, LVS and routing clean; the flow had read +9.7 ps of hold because the leg checks' output delays had removed the views' checks at those pins (leg_hold_probe)"
 leg_hold_probe,hdpc_top,5a6812a,timing probe,,,-8.6,,,,,"release_top_9's routed 8_eco with its SPEF in OpenROAD: with the functional SDC alone the timer reads hold -8.6 ps at FF at u_slice_0/ld_sel[2] and -20.1 ps on the path from scan_in[7] into u_slice_0 (sign-off -8.6 and -20.2); with an output delay (-max) at those pins report_checks finds no hold path there and the setup check at the pin is the output delay's alone, and unset_output_delay did not bring the checks back; set_max_delay -to the pin keeps the view's hold check (-8.6 ps) and counts the view's setup time into its required time (174.5 ps at u_slice_6/cmd_row[1], 179.5 ps at u_slice_0/ld_sel[2])"
 release_scan_8,both,5a6812a,scan shift,,,,,,,,"scan shift of the eighth rebuild: SCAN SHIFT PASS at both levels; 8 partition chains; all eleven top chains of release_top_9 (3,276.6 s, beside the top's sign-off)"
+release_flat_8,both,5a6812a,flat timing,9.2,,5.3,,,,,"flat timing of the eighth rebuild (release_top_9 with release_slice_8), 21:35 to 22:08 UTC, two runs at a time: FLAT TIMING PASS in both modes at SS and FF; func setup +9.2 ps at SS (least partition group +157.6 ps, ul of the north pair), hold +18.7 ps at SS and +5.3 ps at FF (ul of u_slice_5); shift hold +24.1 ps at SS and +1.4 ps at FF; at u_slice_0's ld inputs flat hold at FF reads +10.6 ps where the top's sign-off on the views, with 25 ps more hold uncertainty for the partition's derates, reads -8.6 ps"
+budget_legs_8,both,5a6812a,budget legs,,,,,,,,"make budget-legs on release_flat_8: BUDGET LEGS PASS, 0 of 80 legs over their maxima; longest outside legs cmd 499.5 ps (550), mul 433.6 (560), ld 478.3 (540), ul_in 379.6 (420), rst 205.2 (350), coef 376.5 (410), cand 411.9 (470), ul_out 408.6 (480), and in shift the tester's scan_in into u_slice_0 2092.9 ps (2160); the top was built with the leg checks of 013023e, which also hid hold at the partition inputs (release_top_9_signoff)"
+release_rebuild_8,both,5a6812a,rebuild,,,,,,,,"make -k -j2 signoff FLAT_JOBS=2 SIGNOFF_THREADS=8 in a fresh clone of facba97 (013023e pulled in at 18:05 before any top stage, the partition's views committed and pulled in before the top's sign-off), uninterrupted: 267 min from 17:41 to the end of make (exit 2, signoff-top failed); partition SIGNOFF PASS, top SIGNOFF FAIL (slack: hold at the partition inputs), SCAN SHIFT PASS at both levels, FLAT TIMING PASS, BUDGET LEGS PASS, RESET FOUR-STATE PASS, FLOORPLAN PASS"
