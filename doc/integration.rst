@@ -382,18 +382,27 @@ closure build (setup +23.6 ps at SS, hold +8.0 ps at FF) and on the seventh clea
 +4.8 ps at FF on the ``ul`` pins of ``u_slice_4``). They matter if you build your own top around the partition with
 its constraint set: the ``cmd`` budget of 550 ps then promises more than this top gives the north pair.
 
-The release itself is open too (``release_rebuild``). Seven clean rebuilds each missed, since the flow does not
+The eighth clean rebuild's top was built with a trial check in its repair stages that held each partition input
+to its budget, and none of its 80 legs ran over (longest ``cmd`` 499.5 ps, ``ld`` 478.3 ps, the tester's ``scan_in``
+2092.9 ps in shift; release_flat_8). That check, an output delay at each partition pin, also removed the views' hold
+checks there, and that top failed hold at the partitions' inputs; it has been taken out, so the flow as it stands
+gives legs like the seventh rebuild's.
+
+The release itself is open too (``release_rebuild``). Eight clean rebuilds each missed, since the flow does not
 repeat bit for bit: the first the top's clock port skew, the second the partition's setup by 3.3 ps, the third the
 top's slew limit on ten nets behind hold cells (worst 378.9 ps against 320), the fourth the partition's clock slew on
 one leaf (86.7 ps at TT against 60) and its slew by 3 ps, the fifth the partition's setup by 17.0 ps, its hold by
 2.7 ps and its clock slew by 0.7 ps, the sixth the top's hold in shift at FF by 6.4 ps on the tester's ``scan_in[6]``
-into ``u_slice_0``, and the seventh the top's slew (340.9 ps) and clock slew (101.5 ps at TT) on one clock leaf that
-its first ECO had split by a copy on a far input net. The flow now moves each new hold cell at the top to its loads,
+into ``u_slice_0``, the seventh the top's slew (340.9 ps) and clock slew (101.5 ps at TT) on one clock leaf that
+its first ECO had split by a copy on a far input net, and the eighth the top's hold at FF at the partitions' inputs
+(-8.6 ps at ``u_slice_0/ld_sel[2]``, -20.2 ps in shift from ``scan_in[7]``), which a trial check of the legs'
+budgets in the top's repair stages had hidden from them. The flow now moves each new hold cell at the top to its loads,
 builds the partition's tree from smaller leaves, runs the partition's ECO in two passes, the second on extracted
 wires, lets the top's hold repair see the paths into the partitions' ``scan_in``, and splits a clock leaf of a
 long-wire buffer by a repeater beside its loads. The seventh rebuild's partition passed its whole sign-off, scan
-shift passed at both levels and flat timing passed in both modes; the last fix has been seen to work through both
-top ECOs on that rebuild's top, not yet in a sign-off.
+shift passed at both levels and flat timing passed in both modes; the leaf split fix has been seen to work through
+both top ECOs on that rebuild's top, not yet in a sign-off. The eighth rebuild's partition, scan shift, flat timing
+and budget legs passed; the trial check has been taken out of the top's flow.
 
 Other weaknesses that you should know:
 

@@ -25,7 +25,7 @@ foot of the spine, and the bottom of pair 0 on either side.*
 
 **Status: both levels signed off on the closure builds; release 1.0 not yet tagged.** The release asks for one
 clean rebuild (`make -k -j2 signoff FLAT_JOBS=2` from an empty build/) that passes at both levels, then
-`signoff run --release` at both. Seven such rebuilds have run (runs/release_1_0.rst); each missed somewhere, because the
+`signoff run --release` at both. Eight such rebuilds have run (runs/release_1_0.rst); each missed somewhere, because the
 flow does not repeat bit for bit and each layout lands a little differently: the first missed the top's clock
 port skew (51.1 ps against 50), fixed in the top's second ECO (91da942); the second missed the partition's setup by
 3.3 ps, fixed by a 15 ps setup margin in the partition's ECO (593230d); the third passed the partition's whole
@@ -62,8 +62,15 @@ that buffer's own far input net (340.9 ps of slew at the copy's input, 101.5 ps 
 behind; release_top_8_signoff). Its scan shift passed at both levels and its flat timing in both modes at SS and
 FF (release_flat_7), in 289 min in all. The split now repeats the leaf's net beside its loads in that case
 (2340918); through both routed ECOs on that top the flow's timer, which had matched sign-off within 3 ps there,
-reads no slew miss (clock_split_routed), but no sign-off has yet judged it. The next step is an eighth
-uninterrupted rebuild.
+reads no slew miss (clock_split_routed), but no sign-off has yet judged it. The eighth rebuild (267 min, without a
+stop) also held the top's legs into the partitions to their budgets, by an output delay at each partition input pin
+in the top's repair stages (013023e). Its partition passed its whole sign-off (release_slice_8_signoff, setup
++22.3 ps, hold +10.0 ps), scan shift passed at both levels, flat timing passed in both modes at SS and FF, and
+`make budget-legs` passed for the first time (0 of 80 legs over). Its top failed only `slack`: hold at FF at the
+partitions' inputs, -8.6 ps at `u_slice_0/ld_sel[2]` and -20.2 ps in shift from `scan_in[7]`
+(release_top_9_signoff). Those output delays had also removed the views' hold checks at the pins, so no repair saw
+the misses (leg_hold_probe); they were taken out (4bb16ed), and the flow is again the seventh rebuild's with
+2340918. The next step is a ninth uninterrupted rebuild.
 The partition's port budgets were rebudgeted once from flat timing
 (runs/rebudget.rst). The RTL is frozen at commit 4a7c7f9, with the top's scan ports widened after it at 5a6812a
 (runs/rtl_freeze.rst). Each figure below names the run that made it; the Release rebuild table gives the
@@ -123,9 +130,18 @@ empty build/:
 | clock_split_routed | release_top_8's `6_final` through both ECOs of 2340918, routed and extracted, outside the rebuild | not signed off | the second ECO's timer, which read 343.9 ps at the old copy's input where sign-off read 340.9, reads no pin over the slew limit and no register clock pin over 60 ps at SS; estimate +27.8 ps setup, +10.0 ps hold |
 | release_scan_7 | scan shift of the seventh rebuild | SCAN SHIFT PASS at both levels | 8 partition chains; all eleven top chains (3,736 s) |
 | release_flat_7 | flat timing of the seventh rebuild, both netlists and SPEFs | FLAT TIMING PASS in both modes at SS and FF | func setup +25.9 ps at SS (least group +95.0 ps), hold +23.5 ps at SS and +4.8 ps at FF; shift hold +27.5 and +6.6 ps; `make budget-legs` fails with 3 of 80 legs over (north pair `cmd` 614.3 ps against 550; `u_slice_0` `scan_in` in shift 2225.8 ps against 2160) |
+| leg_budget_check | release_top_8's routed `8_eco` in OpenROAD with an output delay at each partition input pin against its clock pin | timing probe | the check read each group's longest leg 22 to 31 ps shorter than release_flat_7, and the tester's `scan_in` 36 ps shorter; margins of 30 and 40 ps taken from it |
+| leg_budget_grt | release_top_8's tree through the tree repair and global route of 013023e (leg checks in every repair stage) | not routed further | ended as release_top_8 had (-44.7 and -77.0 ps on the `s_axis` window) with no leg check failing; hold through the partition pins not looked at |
+| release_slice_8 | eighth rebuild (fresh clone of facba97, `make -k -j2 signoff FLAT_JOBS=2 SIGNOFF_THREADS=8`, from 17:41 UTC; 013023e, which touches only the top's flow, pulled in at 18:05 before any top stage): partition flow | built in 98 min | global route -88.4 ps setup after repair (3 endpoints); second ECO pass estimate +21.8 ps setup, +10.0 ps hold; routes clean; views committed (3785b09) |
+| release_slice_8_signoff | whole sign-off of release_slice_8 (`--record`, run by make) | SIGNOFF PASS | setup +22.3 ps at SS, hold +10.0 ps at FF, clock slew 27.4 ps, clock skew 68.7 ps, port skew 24.3 ps, 25,526 cells, IR 0.374%, 50.1 mW; scan shift 8 chains PASS |
+| release_top_9 | eighth rebuild: top flow on release_slice_8's views with the leg checks of 013023e, 19:21 to 20:38 UTC | built | global route -56.6 ps setup (the `s_axis` window) and +7.3 ps hold after repair; first ECO estimate +6.1 / +10.0 ps with no clock leaf split; second ECO +10.6 / +10.0 ps with 10 port skew buffers; routes clean |
+| release_top_9_signoff | whole sign-off of release_top_9 (`--record`, run by make, 74 min) | SIGNOFF FAIL on `slack` only | hold at FF -8.6 ps in func at `u_slice_0/ld_sel[2]` (10 endpoints) and -20.2 ps in shift from `scan_in[7]` into `u_slice_0` (18 endpoints; -6.4 ps at TT), where the flow read +9.7 ps; every other check passes: setup +9.2 ps, port skew 35.9 ps, clock slew 32.3 ps, IR 1.940%, 415.4 mW, DRC, LVS and routing clean |
+| leg_hold_probe | release_top_9's routed `8_eco` in OpenROAD | timing probe | the functional SDC alone reads sign-off's two hold misses (-8.6 and -20.1 ps); with an output delay at the pin, no hold check is reported there; `set_max_delay` keeps the hold check but counts the view's setup time (174.5 ps at `u_slice_6/cmd_row[1]`) |
+| release_scan_8 | scan shift of the eighth rebuild | SCAN SHIFT PASS at both levels | 8 partition chains; all eleven top chains (3,276.6 s) |
+| release_flat_8 | flat timing of the eighth rebuild, both netlists and SPEFs | FLAT TIMING PASS in both modes at SS and FF | func setup +9.2 ps at SS (least group +157.6 ps), hold +18.7 ps at SS and +5.3 ps at FF; shift hold +24.1 and +1.4 ps; `make budget-legs` passes, 0 of 80 legs over (longest `cmd` 499.5 ps against 550; `scan_in` in shift 2092.9 ps against 2160) |
 
 `make -k -j2 signoff FLAT_JOBS=2` took 3 h 20 min to the top's failed sign-off in the first rebuild, 3 h 39 min
-in the third and 4 h 49 min to the end of every step in the seventh (with `SIGNOFF_THREADS=8`), the partition's sign-off and scan shift running beside the top's flow. The fourth stopped twice (a
+in the third, 4 h 49 min to the end of every step in the seventh and 4 h 27 min in the eighth (with `SIGNOFF_THREADS=8`), the partition's sign-off and scan shift running beside the top's flow. The fourth stopped twice (a
 script error in the partition's ECO, and the memory that killed the top's second ECO once) and ran on from the stage
 that stopped, so its wall time is not a figure for the release. The fifth ran without a stop; its partition's
 sign-off failed at 80 min, so make did not start the top's sign-off, which was run by hand. Flat timing has not run to the end on a rebuilt
@@ -230,13 +246,17 @@ Open:
   (flat slack +130.4 ps). On the third rebuild's top four groups run over: `cmd` 565.9 ps (550), `ld` 560.4 ps
   (540), `ul_in` 506.5 ps (420) and `ul_out` 751.7 ps (480), all with positive flat slack (release_flat_3). On the
   seventh rebuild's top the north pair's `cmd` takes 614.3 ps against 550 (flat slack +95.0 ps; release_flat_7).
-  `make budget-legs` lists every leg over its maximum and fails while any stands.
+  `make budget-legs` lists every leg over its maximum and fails while any stands. The eighth rebuild's top, whose
+  repair stages held each partition input to its budget by an output delay at the pin (013023e), passed it with
+  no leg over (release_flat_8), but those output delays also hid the views' hold checks at the pins from the
+  repairs, and that top failed hold there; they were taken out (4bb16ed). `set_max_delay` keeps the hold checks
+  but counts each pin's view setup time into the budget; it has not been tried.
 - A shorter clock trunk up the spine was tried at the tree stage (runs/hdpc_top_trunk.rst). It cut insertion by
   70 ps but hold cells by only 3%, and it was not taken into the flow.
 - In shift mode OpenSTA passes no clock through a clock gate whose test enable is held at 1, so the flat shift runs
   time only the registers outside gated branches (2,688 of the partition's 3,019 registers have no clock there).
   The sign-off times every register at each level.
-- Release 1.0 is not tagged. Seven clean rebuilds each missed (see Release rebuild). The top's slew miss of the
+- Release 1.0 is not tagged. Eight clean rebuilds each missed (see Release rebuild). The top's slew miss of the
   third is fixed by moving each new hold cell to its loads (hold_move, and release_top_5). The fourth rebuild's
   partition missed clock slew on one leaf and slew by 3 ps; its tree now builds leaves of at most ten registers
   within 30 um (cts_cluster). The fifth rebuild's partition missed setup, hold and clock slew; the two-pass ECO with
@@ -247,7 +267,9 @@ Open:
   clock slew on one clock leaf that its first ECO split badly (release_top_8_signoff), now handled by repeating the
   leaf's net (2340918; checked through both routed ECOs on that top, clock_split_routed, but not signed off). A clean, uninterrupted
   rebuild that passes at both levels, `--release` at both, the hand-off manifest and the tag remain. `--release`
-  also fails while any pending row stands, and budget_legs is one.
+  also fails while any pending row stands, and budget_legs is one. The eighth rebuild passed at the partition, in
+  scan shift, flat timing and budget legs; its top failed hold at FF at the partitions' inputs (-8.6 ps in func,
+  -20.2 ps in shift), which its leg checks had hidden from the flow (release_top_9_signoff, fixed in 4bb16ed).
 - On the fifth rebuild the partition's FF view asked 20.7 ps less hold at `u_slice_1/ld_row[3]` than the partition
   itself does with the 35 ps clock edge that the top delivers (5.6 ps from the edge, which the views took as ideal,
   15.1 ps from the 5% derates of the partition's SDC, which the views' checks leave out), and flat timing failed hold
