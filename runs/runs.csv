@@ -120,3 +120,4 @@ release_scan_8,both,5a6812a,scan shift,,,,,,,,"scan shift of the eighth rebuild:
 release_flat_8,both,5a6812a,flat timing,9.2,,5.3,,,,,"flat timing of the eighth rebuild (release_top_9 with release_slice_8), 21:35 to 22:08 UTC, two runs at a time: FLAT TIMING PASS in both modes at SS and FF; func setup +9.2 ps at SS (least partition group +157.6 ps, ul of the north pair), hold +18.7 ps at SS and +5.3 ps at FF (ul of u_slice_5); shift hold +24.1 ps at SS and +1.4 ps at FF; at u_slice_0's ld inputs flat hold at FF reads +10.6 ps where the top's sign-off on the views, with 25 ps more hold uncertainty for the partition's derates, reads -8.6 ps"
 budget_legs_8,both,5a6812a,budget legs,,,,,,,,"make budget-legs on release_flat_8: BUDGET LEGS PASS, 0 of 80 legs over their maxima; longest outside legs cmd 499.5 ps (550), mul 433.6 (560), ld 478.3 (540), ul_in 379.6 (420), rst 205.2 (350), coef 376.5 (410), cand 411.9 (470), ul_out 408.6 (480), and in shift the tester's scan_in into u_slice_0 2092.9 ps (2160); the top was built with the leg checks of 013023e, which also hid hold at the partition inputs (release_top_9_signoff)"
 release_rebuild_8,both,5a6812a,rebuild,,,,,,,,"make -k -j2 signoff FLAT_JOBS=2 SIGNOFF_THREADS=8 in a fresh clone of facba97 (013023e pulled in at 18:05 before any top stage, the partition's views committed and pulled in before the top's sign-off), uninterrupted: 267 min from 17:41 to the end of make (exit 2, signoff-top failed); partition SIGNOFF PASS, top SIGNOFF FAIL (slack: hold at the partition inputs), SCAN SHIFT PASS at both levels, FLAT TIMING PASS, BUDGET LEGS PASS, RESET FOUR-STATE PASS, FLOORPLAN PASS"
+ci_238f3c2,both,5a6812a,CI,,,,,,,,.ci/run with make -j3 --output-sync=target test in a clean clone of 238f3c2 (leg checks taken out; records of the eighth rebuild) with an empty HOME: passed in 749 s
