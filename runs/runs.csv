@@ -121,3 +121,4 @@ release_flat_8,both,5a6812a,flat timing,9.2,,5.3,,,,,"flat timing of the eighth 
 budget_legs_8,both,5a6812a,budget legs,,,,,,,,"make budget-legs on release_flat_8: BUDGET LEGS PASS, 0 of 80 legs over their maxima; longest outside legs cmd 499.5 ps (550), mul 433.6 (560), ld 478.3 (540), ul_in 379.6 (420), rst 205.2 (350), coef 376.5 (410), cand 411.9 (470), ul_out 408.6 (480), and in shift the tester's scan_in into u_slice_0 2092.9 ps (2160); the top was built with the leg checks of 013023e, which also hid hold at the partition inputs (release_top_9_signoff)"
 release_rebuild_8,both,5a6812a,rebuild,,,,,,,,"make -k -j2 signoff FLAT_JOBS=2 SIGNOFF_THREADS=8 in a fresh clone of facba97 (013023e pulled in at 18:05 before any top stage, the partition's views committed and pulled in before the top's sign-off), uninterrupted: 267 min from 17:41 to the end of make (exit 2, signoff-top failed); partition SIGNOFF PASS, top SIGNOFF FAIL (slack: hold at the partition inputs), SCAN SHIFT PASS at both levels, FLAT TIMING PASS, BUDGET LEGS PASS, RESET FOUR-STATE PASS, FLOORPLAN PASS"
 ci_238f3c2,both,5a6812a,CI,,,,,,,,.ci/run with make -j3 --output-sync=target test in a clean clone of 238f3c2 (leg checks taken out; records of the eighth rebuild) with an empty HOME: passed in 749 s
+hold_fix_routed,hdpc_top,5a6812a,ECO probe,9.1,,8.0,,0,,,"release_top_9's first ECO (7_eco) through the second ECO of 61d8b69 (leg checks taken out) outside the rebuild, in a build of its own on release_slice_8's views: the ECO's timer read 20 hold misses at the start (worst -18.7 ps) and repaired them to an estimate of +10.6 ps setup and +10.0 ps hold; route ended with 0 violations; on its extracted wires the flow's timer read u_slice_0/ld_sel[2] at +28.0 ps and scan_in[7] into u_slice_0 at +27.0 ps of hold at FF; signoff run --only slack: PASS, setup +9.1 ps, hold +8.0 ps (SIGNOFF PARTIAL, the other checks not run); not a rebuild"

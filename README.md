@@ -70,7 +70,8 @@ in the top's repair stages (013023e). Its partition passed its whole sign-off (r
 partitions' inputs, -8.6 ps at `u_slice_0/ld_sel[2]` and -20.2 ps in shift from `scan_in[7]`
 (release_top_9_signoff). Those output delays had also removed the views' hold checks at the pins, so no repair saw
 the misses (leg_hold_probe); they were taken out (4bb16ed), and the flow is again the seventh rebuild's with
-2340918. The next step is a ninth uninterrupted rebuild.
+2340918. Run through the second ECO as it now stands, that top's first ECO passed sign-off's `slack` (setup +9.1 ps,
+hold +8.0 ps; hold_fix_routed, outside the rebuild). The next step is a ninth uninterrupted rebuild.
 The partition's port budgets were rebudgeted once from flat timing
 (runs/rebudget.rst). The RTL is frozen at commit 4a7c7f9, with the top's scan ports widened after it at 5a6812a
 (runs/rtl_freeze.rst). Each figure below names the run that made it; the Release rebuild table gives the
@@ -139,6 +140,7 @@ empty build/:
 | leg_hold_probe | release_top_9's routed `8_eco` in OpenROAD | timing probe | the functional SDC alone reads sign-off's two hold misses (-8.6 and -20.1 ps); with an output delay at the pin, no hold check is reported there; `set_max_delay` keeps the hold check but counts the view's setup time (174.5 ps at `u_slice_6/cmd_row[1]`) |
 | release_scan_8 | scan shift of the eighth rebuild | SCAN SHIFT PASS at both levels | 8 partition chains; all eleven top chains (3,276.6 s) |
 | release_flat_8 | flat timing of the eighth rebuild, both netlists and SPEFs | FLAT TIMING PASS in both modes at SS and FF | func setup +9.2 ps at SS (least group +157.6 ps), hold +18.7 ps at SS and +5.3 ps at FF; shift hold +24.1 and +1.4 ps; `make budget-legs` passes, 0 of 80 legs over (longest `cmd` 499.5 ps against 550; `scan_in` in shift 2092.9 ps against 2160) |
+| hold_fix_routed | release_top_9's first ECO through the second ECO of 61d8b69 (leg checks taken out), outside the rebuild | SIGNOFF PARTIAL, `--only slack`: PASS | the ECO's timer read 20 hold misses (worst -18.7 ps) and repaired them; route clean; setup +9.1 ps at SS, hold +8.0 ps |
 
 `make -k -j2 signoff FLAT_JOBS=2` took 3 h 20 min to the top's failed sign-off in the first rebuild, 3 h 39 min
 in the third, 4 h 49 min to the end of every step in the seventh and 4 h 27 min in the eighth (with `SIGNOFF_THREADS=8`), the partition's sign-off and scan shift running beside the top's flow. The fourth stopped twice (a
