@@ -14,9 +14,9 @@ need to place the block on the chip.
 
 The partition figures in this guide come from the release's third clean rebuild, signed off on the RTL of
 commit 4a7c7f9 in run release_slice_3_signoff, after the rebudget of its port budgets. The views and plain SDCs
-committed under handoff/ are newer: they come from the eighth clean rebuild's partition (release_slice_8, insertion
-345.0 ps at SS, 256.2 ps at TT and 206.9 ps at FF, written at the clock edge that the top delivers); its sign-off
-(SIGNOFF PASS) is given in runs/release_1_0.rst, Eighth rebuild. The top figures come from run
+committed under handoff/ are newer: they come from the ninth clean rebuild's partition (release_slice_9, insertion
+344.5 ps at SS, 255.5 ps at TT and 206.2 ps at FF, written at the clock edge that the top delivers); its sign-off
+is given in runs/release_1_0.rst, Ninth rebuild. The top figures come from run
 top_signoff_8 on its final database top_eco_8 (RTL of 5a6812a, scan ports widened), which was built on the
 partition of the earlier closure (slice_signoff_6); the rebuild's top is not yet signed off (see Open items). Every figure that involves the SRAMs rests on their typical-only views and on estimated SRAM power.
 

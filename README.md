@@ -235,7 +235,7 @@ Closed at this commit:
 - Flat timing across both levels on the final databases: FLAT TIMING PASS in both modes (runs/rebudget.rst).
 - The spine's core flops on two chains of 2,500, so that no chain is longer than the chains through the partitions.
 - The hand-off set (`make handoff`, with its manifest), the partition's views and plain SDCs committed under
-  handoff/ (now from the eighth rebuild's partition, release_slice_8), and the plain SDCs shown to give the project's slack
+  handoff/ (now from the ninth rebuild's partition, release_slice_9), and the plain SDCs shown to give the project's slack
   per port group on the earlier partition (runs/handoff_sdc.rst). The manifest is not committed, since the set
   needs flat timing on a top that passes.
 - RTL freeze at commit 4a7c7f9, with the scan port widening after it (runs/rtl_freeze.rst).
