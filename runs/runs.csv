@@ -122,3 +122,5 @@ budget_legs_8,both,5a6812a,budget legs,,,,,,,,"make budget-legs on release_flat_
 release_rebuild_8,both,5a6812a,rebuild,,,,,,,,"make -k -j2 signoff FLAT_JOBS=2 SIGNOFF_THREADS=8 in a fresh clone of facba97 (013023e pulled in at 18:05 before any top stage, the partition's views committed and pulled in before the top's sign-off), uninterrupted: 267 min from 17:41 to the end of make (exit 2, signoff-top failed); partition SIGNOFF PASS, top SIGNOFF FAIL (slack: hold at the partition inputs), SCAN SHIFT PASS at both levels, FLAT TIMING PASS, BUDGET LEGS PASS, RESET FOUR-STATE PASS, FLOORPLAN PASS"
 ci_238f3c2,both,5a6812a,CI,,,,,,,,.ci/run with make -j3 --output-sync=target test in a clean clone of 238f3c2 (leg checks taken out; records of the eighth rebuild) with an empty HOME: passed in 749 s
 hold_fix_routed,hdpc_top,5a6812a,ECO probe,9.1,,8.0,,0,,,"release_top_9's first ECO (7_eco) through the second ECO of 61d8b69 (leg checks taken out) outside the rebuild, in a build of its own on release_slice_8's views: the ECO's timer read 20 hold misses at the start (worst -18.7 ps) and repaired them to an estimate of +10.6 ps setup and +10.0 ps hold; route ended with 0 violations; on its extracted wires the flow's timer read u_slice_0/ld_sel[2] at +28.0 ps and scan_in[7] into u_slice_0 at +27.0 ps of hold at FF; signoff run --only slack: PASS, setup +9.1 ps, hold +8.0 ps (SIGNOFF PARTIAL, the other checks not run); not a rebuild"
+leg_max_delay_calib,hdpc_top,5a6812a,timing probe,,,,,,,,"release_top_9's routed 8_eco with its SPEF in OpenROAD, with leg_budgets.tcl's max delay to each of 1368 partition input pins (view insertion 345.0 ps + budget + the view's setup time on the pin's worst path, which the timer gives as the path end's margin) and no margin: the check read each functional group's longest leg 5.0 to 13.5 ps longer than release_flat_8 on every instance, save rst on u_slice_0, 1, 4 and 5 (0.8 to 1.6 ps shorter), and the tester's scan_in into u_slice_0 21.1 ps longer; no pin was held to its view's tighter check; the per-pin search took over a second a pin and was replaced by one search for all pins (4 s); margins of 5 ps and -16 ps taken from it"
+leg_max_delay_top,hdpc_top,5a6812a,ECO probe,11.8,,10.0,,0,,,"release_top_9's tree (4_2_cts, release_slice_8's views) through the repair stages with the max-delay leg checks, 7 threads, outside the rebuild: cts_repair ended as release_top_9 had (setup +5.1 ps before hold repair, hold -15.5 ps); global route -52.0 ps setup on the s_axis window (release_top_9 -56.6) and hold -7.4 ps on the tester's scan_in into u_slice_0, which release_top_9's output delays had hidden; detailed route clean; the first ECO's delay cells skipped those pins, whose setup slack at SS (75.5 ps) was under three times the margin's cell, so the cells took the longest one that the slack covers and that brings hold to zero: estimate +6.0 / -1.8 ps, routed clean; the second ECO started at +1.7 / +9.4 ps on extracted wires and estimated +11.8 / +10.0 ps; its detailed route was killed for memory beside the rebuild's route, so this top has not been routed to the end or signed off"

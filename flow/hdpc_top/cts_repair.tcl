@@ -26,12 +26,18 @@ set_false_path -setup -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_o
 # them cut for setup only, so that hold repair sees them: on the sixth rebuild's top, built without this, shift
 # sign-off failed hold at FF by 6.4 ps on scan_in[6] into u_slice_0.
 unset_path_exceptions -through [get_pins {u_slice_*/scan_in[*]}]
-set_false_path -setup -through [get_pins {u_slice_*/scan_in[*]}]
-# The partitions' input budgets are not held here by an output delay at the partition pins: OpenSTA then ends
-# paths at the pin and drops the view's own setup and hold checks there, so hold repair no longer sees those
-# inputs (the eighth clean rebuild's top, built so, missed hold at FF by 8.6 ps at u_slice_0/ld_sel[2] and by
-# 20.2 ps in shift at scan_in[7] into u_slice_0, where the flow read +9.7 ps). set_max_delay keeps the hold
-# checks but counts the view's setup time into the budget.
+# With TOP_LEG_BUDGETS=1, hold each partition input's leg to its budget by a max delay to the pin, which keeps the
+# view's hold check (leg_budgets.tcl); otherwise keep the setup cut through every partition scan_in.
+if {$leg_budgets_on} {
+  source flow/hdpc_top/leg_budgets.tcl
+} else {
+  set_false_path -setup -through [get_pins {u_slice_*/scan_in[*]}]
+}
+# The partitions' input budgets are not held by an output delay at the partition pins: OpenSTA then ends paths at
+# the pin and drops the view's own setup and hold checks there, so hold repair no longer sees those inputs (the
+# eighth clean rebuild's top, built so, missed hold at FF by 8.6 ps at u_slice_0/ld_sel[2] and by 20.2 ps in shift
+# at scan_in[7] into u_slice_0, where the flow read +9.7 ps). leg_budgets.tcl sets a max delay to each pin instead,
+# which keeps the hold checks, with each pin's view setup time taken out of it.
 
 # Repair setup and hold at SS and FF together, with a hold margin of 10 ps. Keep hold repair from spending setup:
 # with setup violations allowed, setup went from -11 to -291 ps over hold repair and legalisation.

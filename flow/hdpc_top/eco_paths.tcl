@@ -32,7 +32,13 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 # as in global route: hold repair sees the paths into the partitions' scan_in too
 unset_path_exceptions -through [get_pins {u_slice_*/scan_in[*]}]
-set_false_path -setup -through [get_pins {u_slice_*/scan_in[*]}]
+# With TOP_LEG_BUDGETS=1, hold each partition input's leg to its budget by a max delay to the pin, which keeps the
+# view's hold check (leg_budgets.tcl); otherwise keep the setup cut through every partition scan_in.
+if {$leg_budgets_on} {
+  source flow/hdpc_top/leg_budgets.tcl
+} else {
+  set_false_path -setup -through [get_pins {u_slice_*/scan_in[*]}]
+}
 set block [ord::get_db_block]
 
 # Margins in ps. A path under the setup margin counts as missing. A wire from a driver to one of its loads that
@@ -221,12 +227,26 @@ proc pad_hold_endpoints {hold_margin prefix {from {}}} {
     foreach miss $misses {
       lassign $miss endpoint_name need
       set endpoint [get_pins $endpoint_name]
+      set setup_slack [get_property $endpoint slack_max]
       foreach {cell delay} $cells {
         set choice $cell
         set choice_delay $delay
         if {$delay >= $need} break
       }
-      if {[get_property $endpoint slack_max] < 3 * $choice_delay} continue
+      if {$setup_slack < 3 * $choice_delay} {
+        if {!$::leg_budgets_on} continue
+        # With the legs held to their budgets, where the setup slack does not cover that cell, take the longest cell
+        # that it covers and that still brings the pin's hold to zero, short of the margin: leg_budgets.tcl leaves the
+        # tester's scan_in into u_slice_0 a window of about 75 ps at SS, which the margin's cell overruns.
+        set choice ""
+        foreach {cell delay} $cells {
+          if {$setup_slack >= 3 * $delay && $delay >= $need - $hold_margin} {
+            set choice $cell
+            set choice_delay $delay
+          }
+        }
+        if {$choice eq ""} continue
+      }
       lassign [[sta::sta_to_db_pin $endpoint] getAvgXY] found x y
       insert_buffer -buffer_cell $choice -load_pins [list $endpoint] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \

@@ -38,7 +38,13 @@ set_false_path -setup -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_o
 # them cut for setup only, so that hold repair sees them: on the sixth rebuild's top, built without this, shift
 # sign-off failed hold at FF by 6.4 ps on scan_in[6] into u_slice_0.
 unset_path_exceptions -through [get_pins {u_slice_*/scan_in[*]}]
-set_false_path -setup -through [get_pins {u_slice_*/scan_in[*]}]
+# With TOP_LEG_BUDGETS=1, hold each partition input's leg to its budget by a max delay to the pin, which keeps the
+# view's hold check (leg_budgets.tcl); otherwise keep the setup cut through every partition scan_in.
+if {$leg_budgets_on} {
+  source flow/hdpc_top/leg_budgets.tcl
+} else {
+  set_false_path -setup -through [get_pins {u_slice_*/scan_in[*]}]
+}
 
 # Repair on the routed estimates, then route the changed nets again. In the first routed pass the extracted long
 # spine wires ran up to 110 ps slower and the worst slew was 446 ps against 320, so setup and slew keep that much

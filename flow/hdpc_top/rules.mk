@@ -13,7 +13,13 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(TOP_BUILD)/orfs NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-TOP_OPENROAD = SLICE_ABSTRACT=$(abspath $(SLICE_VIEWS)) TOP_BUILD=$(TOP_BUILD) \
+# TOP_LEG_BUDGETS=1 holds the partitions' input legs to their budgets in the repair stages (leg_budgets.tcl). It
+# is off by default until a whole top run built with it has passed sign-off.
+TOP_LEG_BUDGETS ?= 0
+TOP_LEG_FILES = flow/hdpc_top/leg_budgets.tcl constraints/hdpc_slice.func.sdc constraints/hdpc_slice.shift.sdc \
+	constraints/hdpc_top.shift.sdc
+
+TOP_OPENROAD = SLICE_ABSTRACT=$(abspath $(SLICE_VIEWS)) TOP_BUILD=$(TOP_BUILD) TOP_LEG_BUDGETS=$(TOP_LEG_BUDGETS) \
 	openroad -threads $(TOP_THREADS) -no_init -exit
 
 .PHONY: hdpc_top-synth hdpc_top-floorplan hdpc_top-pdn hdpc_top-place hdpc_top-scan hdpc_top-cts hdpc_top-route \
@@ -77,13 +83,13 @@ $(eval $(call top_digest,pdn,$(TOP_PDN_INPUTS)))
 $(eval $(call top_digest,place,$(TOP_PLACE_INPUTS)))
 $(eval $(call top_digest,scan,$(TOP_SCAN_INPUTS)))
 $(eval $(call top_digest,cts,$(TOP_CTS_INPUTS)))
-$(eval $(call top_digest,cts_repair,$(TOP_CTS_REPAIR_INPUTS)))
-$(eval $(call top_digest,grt,$(TOP_GRT_INPUTS)))
+$(eval $(call top_digest,cts_repair,$(TOP_CTS_REPAIR_INPUTS) $(if $(filter 1,$(TOP_LEG_BUDGETS)),$(TOP_LEG_FILES)),$(if $(filter 1,$(TOP_LEG_BUDGETS)),legs 1)))
+$(eval $(call top_digest,grt,$(TOP_GRT_INPUTS) $(if $(filter 1,$(TOP_LEG_BUDGETS)),$(TOP_LEG_FILES)),$(if $(filter 1,$(TOP_LEG_BUDGETS)),legs 1)))
 $(eval $(call top_digest,drt,$(TOP_DRT_INPUTS)))
 $(eval $(call top_digest,spef,$(TOP_SPEF_INPUTS)))
-$(eval $(call top_digest,eco,$(TOP_ECO_INPUTS)))
+$(eval $(call top_digest,eco,$(TOP_ECO_INPUTS) $(if $(filter 1,$(TOP_LEG_BUDGETS)),$(TOP_LEG_FILES)),$(if $(filter 1,$(TOP_LEG_BUDGETS)),legs 1)))
 $(eval $(call top_digest,eco_spef,$(TOP_ECO_SPEF_INPUTS)))
-$(eval $(call top_digest,path_eco,$(TOP_PATH_ECO_INPUTS)))
+$(eval $(call top_digest,path_eco,$(TOP_PATH_ECO_INPUTS) $(if $(filter 1,$(TOP_LEG_BUDGETS)),$(TOP_LEG_FILES)),$(if $(filter 1,$(TOP_LEG_BUDGETS)),legs 1)))
 $(eval $(call top_digest,path_eco_spef,$(TOP_PATH_ECO_SPEF_INPUTS)))
 $(eval $(call top_digest,gds,$(TOP_GDS_INPUTS)))
 

@@ -3,6 +3,8 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(TOP_BUILD)
 set slice_views $::env(SLICE_ABSTRACT)
+# The repair stages hold the partitions' input legs to their budgets when TOP_LEG_BUDGETS is 1 (leg_budgets.tcl).
+set leg_budgets_on [expr {[info exists ::env(TOP_LEG_BUDGETS)] && $::env(TOP_LEG_BUDGETS) eq "1"}]
 
 # Silence the kit's known faults: arcs from output pins, and a few arcs that the newer fast RVT view lacks.
 suppress_message STA 1212
