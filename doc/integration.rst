@@ -360,16 +360,20 @@ What the layout leaves to the chip
 Open items and known weaknesses
 ===============================
 
-One row stands in the pending list (``budget_legs``). After the partition and the top were closed again on the
-rebudgeted table, the ``cmd`` inputs of the north pair take longer outside than their new budget, and on the
-seventh clean rebuild so does the tester's ``scan_in[0]`` into ``u_slice_0`` in shift. ``make budget-legs``
-compares each group's worst leg with its maximum and lists these:
+Two rows stand in the pending list (``budget_legs`` and ``release_rebuild``). The top as built does not hold every
+leg into a partition to the partition's rebudgeted table: which group runs over changes from build to build (the
+north pair's ``cmd`` on the closure build and the seventh clean rebuild, its ``ul_in`` on the ninth), and the
+tester's ``scan_in`` into ``u_slice_0`` runs over in shift on the seventh and ninth. ``make budget-legs`` compares
+each group's worst leg with its maximum and lists these:
 
-.. figure-source: signoff/pending, build/flat_timing/budget_legs.txt and build/flat_timing/flat_timing.tsv of the seventh clean rebuild (release_flat_7); top_eco_8 for the closure build
+.. figure-source: signoff/pending, build/flat_timing/budget_legs.txt and build/flat_timing/flat_timing.tsv of the ninth and seventh clean rebuilds (release_flat_9, release_flat_7); top_eco_8 for the closure build
 
 ============  =========  ================  ===========  ==========  ===============  ===============
 row           group      leg outside (ps)  budget (ps)  copy        flat slack (ps)  build
 ============  =========  ================  ===========  ==========  ===============  ===============
+budget_legs   ul_in      485.7             420          u_slice_6   +164.9           ninth rebuild
+budget_legs   ul_in      485.5             420          u_slice_7   +164.8           ninth rebuild
+budget_legs   scan_in    2228.8 (shift)    2160         u_slice_0   +7491.3          ninth rebuild
 budget_legs   cmd        614.3             550          u_slice_6   +95.0            seventh rebuild
 budget_legs   cmd        613.9             550          u_slice_7   +96.1            seventh rebuild
 budget_legs   scan_in    2225.8 (shift)    2160         u_slice_0   +7488.1          seventh rebuild
@@ -378,31 +382,31 @@ budget_legs   cmd        563.9             550          u_slice_7   +131.1      
 ============  =========  ================  ===========  ==========  ===============  ===============
 
 The misses cost nothing on this die: flat timing across both levels passes at SS and FF in both modes on the
-closure build (setup +23.6 ps at SS, hold +8.0 ps at FF) and on the seventh clean rebuild (setup +25.9 ps, hold
-+4.8 ps at FF on the ``ul`` pins of ``u_slice_4``). They matter if you build your own top around the partition with
-its constraint set: the ``cmd`` budget of 550 ps then promises more than this top gives the north pair.
+closure build (setup +23.6 ps at SS, hold +8.0 ps at FF), on the seventh clean rebuild (setup +25.9 ps, hold
++4.8 ps at FF on the ``ul`` pins of ``u_slice_4``) and on the ninth (setup +13.1 ps, hold +4.4 ps at FF on the
+``ul`` pins of ``u_slice_6``). They matter if you build your own top around the partition with its constraint set:
+the budgets then promise more than this top gives the north pair's ``cmd`` and ``ul_in`` inputs.
 
-The eighth clean rebuild's top was built with a trial check in its repair stages that held each partition input
-to its budget, and none of its 80 legs ran over (longest ``cmd`` 499.5 ps, ``ld`` 478.3 ps, the tester's ``scan_in``
-2092.9 ps in shift; release_flat_8). That check, an output delay at each partition pin, also removed the views' hold
-checks there, and that top failed hold at the partitions' inputs; it has been taken out, so the flow as it stands
-gives legs like the seventh rebuild's.
+The ninth clean rebuild, whose top flow holds no leg to its budget, has three legs over (release_flat_9): the
+``ul_in`` inputs of the north pair at 485.7 and 485.5 ps against 420 (flat slack +164.9 and +164.8 ps), and the
+tester's ``scan_in[1]`` into ``u_slice_0`` at 2228.8 ps in shift against 2160. Its other longest legs stay within
+their maxima: ``cmd`` 509.6 ps (550), ``mul`` 534.0 ps (560), ``ld`` 531.1 ps (540). The eighth clean rebuild's top
+was built with a trial check in its repair stages that held each partition input to its budget, and none of its 80
+legs ran over (release_flat_8); that check, an output delay at each partition pin, also removed the views' hold
+checks there, and that top failed hold at the partitions' inputs, so it was taken out. A second check, a max delay
+to each pin less the view's setup time, keeps the hold checks; it is in the flow behind ``TOP_LEG_BUDGETS=1``, off
+by default, since no top built with it has yet been routed to the end and signed off.
 
-The release itself is open too (``release_rebuild``). Eight clean rebuilds each missed, since the flow does not
-repeat bit for bit: the first the top's clock port skew, the second the partition's setup by 3.3 ps, the third the
-top's slew limit on ten nets behind hold cells (worst 378.9 ps against 320), the fourth the partition's clock slew on
-one leaf (86.7 ps at TT against 60) and its slew by 3 ps, the fifth the partition's setup by 17.0 ps, its hold by
-2.7 ps and its clock slew by 0.7 ps, the sixth the top's hold in shift at FF by 6.4 ps on the tester's ``scan_in[6]``
-into ``u_slice_0``, the seventh the top's slew (340.9 ps) and clock slew (101.5 ps at TT) on one clock leaf that
-its first ECO had split by a copy on a far input net, and the eighth the top's hold at FF at the partitions' inputs
-(-8.6 ps at ``u_slice_0/ld_sel[2]``, -20.2 ps in shift from ``scan_in[7]``), which a trial check of the legs'
-budgets in the top's repair stages had hidden from them. The flow now moves each new hold cell at the top to its loads,
-builds the partition's tree from smaller leaves, runs the partition's ECO in two passes, the second on extracted
-wires, lets the top's hold repair see the paths into the partitions' ``scan_in``, and splits a clock leaf of a
-long-wire buffer by a repeater beside its loads. The seventh rebuild's partition passed its whole sign-off, scan
-shift passed at both levels and flat timing passed in both modes; the leaf split fix has been seen to work through
-both top ECOs on that rebuild's top, not yet in a sign-off. The eighth rebuild's partition, scan shift, flat timing
-and budget legs passed; the trial check has been taken out of the top's flow.
+The release (``release_rebuild``): eight clean rebuilds each missed one check, since the flow does not repeat bit for
+bit: the first the top's clock port skew, the second the partition's setup by 3.3 ps, the third the top's slew
+limit on ten nets behind hold cells, the fourth the partition's clock slew on one leaf and its slew by 3 ps, the
+fifth the partition's setup, hold and clock slew, the sixth the top's hold in shift at FF on the tester's
+``scan_in[6]``, the seventh the top's slew and clock slew on one badly split clock leaf, and the eighth the top's
+hold at FF at the partitions' inputs, hidden by the trial leg check. Each is fixed in the flow. The ninth clean
+rebuild passed the whole sign-off at both levels (release_slice_9_signoff, setup +26.9 ps and hold +10.0 ps;
+release_top_10_signoff, setup +13.1 ps and hold +9.5 ps), scan shift through every chain, flat timing in both
+modes at SS and FF (least flat hold 4.4 ps at FF on the ``ul`` pins of ``u_slice_6``), and ``signoff run
+--release`` on the partition. The top's ``--release``, the hand-off manifest and the tag remain.
 
 Other weaknesses that you should know:
 

@@ -124,3 +124,12 @@ ci_238f3c2,both,5a6812a,CI,,,,,,,,.ci/run with make -j3 --output-sync=target tes
 hold_fix_routed,hdpc_top,5a6812a,ECO probe,9.1,,8.0,,0,,,"release_top_9's first ECO (7_eco) through the second ECO of 61d8b69 (leg checks taken out) outside the rebuild, in a build of its own on release_slice_8's views: the ECO's timer read 20 hold misses at the start (worst -18.7 ps) and repaired them to an estimate of +10.6 ps setup and +10.0 ps hold; route ended with 0 violations; on its extracted wires the flow's timer read u_slice_0/ld_sel[2] at +28.0 ps and scan_in[7] into u_slice_0 at +27.0 ps of hold at FF; signoff run --only slack: PASS, setup +9.1 ps, hold +8.0 ps (SIGNOFF PARTIAL, the other checks not run); not a rebuild"
 leg_max_delay_calib,hdpc_top,5a6812a,timing probe,,,,,,,,"release_top_9's routed 8_eco with its SPEF in OpenROAD, with leg_budgets.tcl's max delay to each of 1368 partition input pins (view insertion 345.0 ps + budget + the view's setup time on the pin's worst path, which the timer gives as the path end's margin) and no margin: the check read each functional group's longest leg 5.0 to 13.5 ps longer than release_flat_8 on every instance, save rst on u_slice_0, 1, 4 and 5 (0.8 to 1.6 ps shorter), and the tester's scan_in into u_slice_0 21.1 ps longer; no pin was held to its view's tighter check; the per-pin search took over a second a pin and was replaced by one search for all pins (4 s); margins of 5 ps and -16 ps taken from it"
 leg_max_delay_top,hdpc_top,5a6812a,ECO probe,11.8,,10.0,,0,,,"release_top_9's tree (4_2_cts, release_slice_8's views) through the repair stages with the max-delay leg checks, 7 threads, outside the rebuild: cts_repair ended as release_top_9 had (setup +5.1 ps before hold repair, hold -15.5 ps); global route -52.0 ps setup on the s_axis window (release_top_9 -56.6) and hold -7.4 ps on the tester's scan_in into u_slice_0, which release_top_9's output delays had hidden; detailed route clean; the first ECO's delay cells skipped those pins, whose setup slack at SS (75.5 ps) was under three times the margin's cell, so the cells took the longest one that the slack covers and that brings hold to zero: estimate +6.0 / -1.8 ps, routed clean; the second ECO started at +1.7 / +9.4 ps on extracted wires and estimated +11.8 / +10.0 ps; its detailed route was killed for memory beside the rebuild's route, so this top has not been routed to the end or signed off"
+release_slice_9,hdpc_slice,5a6812a,rebuild,26.6,,10.1,,0,,,"ninth rebuild (fresh clone of dae8672, make -k -j2 signoff FLAT_JOBS=2 SIGNOFF_THREADS=8 from 23:06 UTC, not stopped; no flow change pulled in): partition flow to views in 104 min; global route +14.3 ps setup and -11.7 ps hold after repair; the ECO's first pass stopped once on a pin that detailed route could not reach (DRT-1231) and ran again as the rule provides; second ECO pass estimate +26.6 ps setup, +10.1 ps hold; routes clean; views and plain SDCs committed (43fedde) and pulled in before the top's sign-off; insertion 344.5 / 255.5 / 206.2 ps at SS / TT / FF"
+release_slice_9_signoff,hdpc_slice,5a6812a,signoff,26.9,,10.0,,0,,25526,"whole sign-off of release_slice_9 (--record, run by make): SIGNOFF PASS, 28 checks passed; setup +26.9 ps at SS, hold +10.0 ps at FF, clock slew 38.4 ps, clock skew 76.9 ps, port skew 25.6 ps, IR 0.374%, 50.1 mW, DRC and routing clean"
+release_top_10,hdpc_top,5a6812a,rebuild,13.2,,10.0,,0,,,"ninth rebuild: top flow on release_slice_9's views, about 00:51 to 02:43 UTC (beside the leg_max_delay_top probe, which slowed it): tree repair -32.2 ps setup, +9.2 ps hold; global route +0.3 ps setup and +2.6 ps hold after repair; first ECO estimate +11.8 / +10.0 ps with no clock leaf split (2340918 again not exercised); second ECO started at +11.3 / +9.0 ps on extracted wires and estimated +13.2 / +10.0 ps with 7 port skew buffers; routes clean"
+release_slice_9_release,hdpc_slice,5a6812a,sign-off,26.9,,10.0,,0,,25526,"signoff run --release on release_slice_9 (-j 4, its own --out) with the lock and the record compared: SIGNOFF PASS, 29 checks passed (record 19 of 19)"
+release_top_10_signoff,hdpc_top,5a6812a,signoff,13.1,,9.5,,0,,224725,"whole sign-off of release_top_10 (--record, run by make, 8 threads, about 93 min beside scan shift and flat timing): SIGNOFF PASS, 30 checks passed, rebuilt and levels among them; setup +13.1 ps at SS, hold +9.5 ps at FF in func and shift (+11.7 ps at TT, +17.8 ps at SS in shift), port skew 41.4 ps, clock slew 37.5 ps, IR 1.939% (2%), 415.4 mW, DRC, LVS and routing clean; 28,155 placed cells in the spine"
+release_scan_9,both,5a6812a,scan shift,,,,,,,,"scan shift of the ninth rebuild: SCAN SHIFT PASS at both levels; 8 partition chains (377 or 378 flops); all eleven top chains of release_top_10 (3,016 to 3,024, 2,500, 2,500 and 76 flops; 3,909.6 s, beside the top's sign-off)"
+release_flat_9,both,5a6812a,flat timing,13.1,,4.4,,,,,"flat timing of the ninth rebuild (release_top_10 with release_slice_9), about 03:50 to 04:35 UTC, two runs at a time: FLAT TIMING PASS in both modes at SS and FF; func setup +13.1 ps at SS (least partition group +129.4 ps, ld of u_slice_7), hold +15.6 ps at SS and +4.4 ps at FF (ul of u_slice_6); shift hold +17.8 ps at SS and +10.0 ps at FF"
+budget_legs_9,both,5a6812a,budget legs,,,,,,,,"make budget-legs on release_flat_9: BUDGET LEGS FAIL, 3 of 80 legs over their maxima: ul_in of u_slice_6 and u_slice_7 at 485.7 and 485.5 ps against 420 (flat slack +164.9 and +164.8 ps) and in shift the tester's scan_in[1] into u_slice_0 at 2228.8 ps against 2160; the others within: cmd 509.6 ps (550), mul 534.0 (560), ld 531.1 (540), rst 273.3 (350), coef 340.2 (410), cand 403.2 (470), ul_out 388.3 (480); the top flow as committed holds no leg to its budget"
+release_rebuild_9,both,5a6812a,rebuild,,,,,,,,"make -k -j2 signoff FLAT_JOBS=2 SIGNOFF_THREADS=8 in a fresh clone of dae8672 (only the partition's views and plain SDCs committed and pulled in before the top's sign-off, 43fedde), uninterrupted: about 328 min from 23:06 to the end of make (exit 2, budget-legs failed); partition SIGNOFF PASS, top SIGNOFF PASS, SCAN SHIFT PASS at both levels, FLAT TIMING PASS in both modes at SS and FF, RESET FOUR-STATE PASS, FLOORPLAN PASS, BUDGET LEGS FAIL (3 of 80); the leg_max_delay_top probe ran beside it and slowed the top's flow (about 110 min against 77 in the eighth)"

@@ -23,59 +23,26 @@ the spine, the south strip with the stream ports at the bottom.*
 *The south 93 um of `hdpc_top` (top_eco_7): the 43.2 um stream strip with the load and unload front ends at the
 foot of the spine, and the bottom of pair 0 on either side.*
 
-**Status: both levels signed off on the closure builds; release 1.0 not yet tagged.** The release asks for one
-clean rebuild (`make -k -j2 signoff FLAT_JOBS=2` from an empty build/) that passes at both levels, then
-`signoff run --release` at both. Eight such rebuilds have run (runs/release_1_0.rst); each missed somewhere, because the
-flow does not repeat bit for bit and each layout lands a little differently: the first missed the top's clock
-port skew (51.1 ps against 50), fixed in the top's second ECO (91da942); the second missed the partition's setup by
-3.3 ps, fixed by a 15 ps setup margin in the partition's ECO (593230d); the third passed the partition's whole
-sign-off and `--release`, scan shift and flat timing, and its top failed only `electrical`, on nets driven by hold
-cells that the resizer had put half way along long wires. Both top ECOs now move each hold cell they add to the
-centre of its loads (b651fc5), which on that database closed the top's slew (hold_move). The fourth rebuild's
-partition (release_slice_4) failed its sign-off on clock slew (86.7 ps at TT against 60 on one leaf) and on slew
-(323.0 ps against 320), which the three before had met; its top, built on that partition with the hold cells'
-move, passed every check of its sign-off but the two that follow from the partition (release_top_5). The
-partition's tree now builds smaller leaves (cts_cluster). The fifth rebuild's partition (release_slice_5) failed
-setup (-17.0 ps), hold (-2.7 ps) and clock slew (60.7 ps against 60 on one register): its ECO timed the buffers that
-it added without wires and read +21.0 ps, and one clock leaf was routed 90 um round an SRAM. The partition's ECO now
-runs in two passes, the second on the first one's extracted wires, and moves a register with a slow clock pin to
-the nearest leaf of its clock; on that rebuild's routed database it passed parasitics, slack, clocks and electrical
-with setup +10.7 ps and hold +9.8 ps (eco_two_pass). The fifth rebuild's flat timing also showed the partition's
-views asking 21 ps less hold at the `ld` inputs than the partition itself, since they leave out its derates and its
-clock edge (flat hold -5.9 ps). The views are now written at the clock edge that the top delivers, and the top's
-SDCs give the checks at the views' clock pins 25 ps more hold uncertainty for the derates (93faeba). In the sixth
-rebuild the partition's ECO left two spacing violations on a clock root net that it had not touched; the ECO now
-routes again, without its non-default rule, each net that the previous route left in a violation (f08dd9a), and
-with its second pass run again by hand the partition passed its whole sign-off (release_slice_6_signoff, setup
-+15.4 ps, hold +10.0 ps). That rebuild's first top run drove four partition clock pins at up to 300.6 ps of slew
-from one long-wire buffer, against the 70 ps the views are written at; the top's tree now puts a BUFx2 beside each
-partition's clock pin (938b49a), and the top was built again from its tree (release_top_7). Flat timing in func
-mode read every partition group positive at SS and FF (setup +20.5 ps, hold +17.7 ps at SS and +4.1 ps at FF,
-release_flat_6, a run that did not end). The top's sign-off, run again by hand, failed only hold in shift at FF, by
-6.4 ps, from the tester's `scan_in[6]` into `u_slice_0` (release_top_7_signoff): the functional constraints cut
-every path into a partition's `scan_in`, so no top stage had repaired hold there. The flow now keeps that cut for
-setup only (e1c60ae). That rebuild, stopped and restarted twice, does not count as one uninterrupted run.
-The seventh rebuild ran without a stop: its partition passed its whole sign-off (release_slice_7_signoff, setup
-+23.4 ps, hold +8.5 ps) and scan shift, and its top passed shift hold with the fix (+10.0 ps) but failed
-`electrical` and `clocks` on one clock leaf that the first ECO had split by hanging a copy of a long-wire buffer on
-that buffer's own far input net (340.9 ps of slew at the copy's input, 101.5 ps of clock slew on the register left
-behind; release_top_8_signoff). Its scan shift passed at both levels and its flat timing in both modes at SS and
-FF (release_flat_7), in 289 min in all. The split now repeats the leaf's net beside its loads in that case
-(2340918); through both routed ECOs on that top the flow's timer, which had matched sign-off within 3 ps there,
-reads no slew miss (clock_split_routed), but no sign-off has yet judged it. The eighth rebuild (267 min, without a
-stop) also held the top's legs into the partitions to their budgets, by an output delay at each partition input pin
-in the top's repair stages (013023e). Its partition passed its whole sign-off (release_slice_8_signoff, setup
-+22.3 ps, hold +10.0 ps), scan shift passed at both levels, flat timing passed in both modes at SS and FF, and
-`make budget-legs` passed for the first time (0 of 80 legs over). Its top failed only `slack`: hold at FF at the
-partitions' inputs, -8.6 ps at `u_slice_0/ld_sel[2]` and -20.2 ps in shift from `scan_in[7]`
-(release_top_9_signoff). Those output delays had also removed the views' hold checks at the pins, so no repair saw
-the misses (leg_hold_probe); they were taken out (4bb16ed), and the flow is again the seventh rebuild's with
-2340918. Run through the second ECO as it now stands, that top's first ECO passed sign-off's `slack` (setup +9.1 ps,
-hold +8.0 ps; hold_fix_routed, outside the rebuild). The next step is a ninth uninterrupted rebuild.
+**Status: the ninth clean rebuild passed the whole sign-off at both levels (release_slice_9_signoff,
+release_top_10_signoff), scan shift through every chain at both levels and flat timing; release 1.0 is not yet
+tagged.** The release asks for one clean rebuild (`make -k -j2 signoff FLAT_JOBS=2` from an empty build/) that passes
+at both levels, then `signoff run --release` at both. The ninth rebuild, a fresh clone of dae8672 run without a stop,
+is the first to pass at both levels: partition setup +26.9 ps and hold +10.0 ps, top setup +13.1 ps and hold +9.5 ps,
+FLAT TIMING PASS in both modes at SS and FF (release_flat_9). `signoff run --release` passed on its partition
+(release_slice_9_release). The eight rebuilds before it each missed somewhere, because the flow does not repeat bit
+for bit and each layout lands a little differently; each miss was fixed in the flow and is told in
+runs/release_1_0.rst and in the Release rebuild table: the top's port skew (first), the partition's setup
+(second), the top's slew behind hold cells (third), the partition's clock slew and slew (fourth), the partition's
+setup, hold and clock slew (fifth), shift hold from the tester's `scan_in` (sixth), a badly split clock leaf
+(seventh), and hold at the partitions' inputs hidden by leg checks in the top's repairs (eighth, taken out in
+4bb16ed). Still open: `make budget-legs`, since the committed top flow does not hold the legs into the partitions
+to the partition's budgets (see Open), the top's `--release`, the hand-off manifest and the tag. The flow at this commit
+differs from the rebuild's only by the `TOP_LEG_BUDGETS` option of the top's repair stages (8c17421), which is off by
+default and leaves them as they were.
 The partition's port budgets were rebudgeted once from flat timing
 (runs/rebudget.rst). The RTL is frozen at commit 4a7c7f9, with the top's scan ports widened after it at 5a6812a
 (runs/rtl_freeze.rst). Each figure below names the run that made it; the Release rebuild table gives the
-rebuilds', and the targets table the closure builds'. Figures at the top rest on the partition's views, and every
+rebuilds', and the targets table the ninth rebuild's. Figures at the top rest on the partition's views, and every
 figure that touches the SRAMs rests on their typical-only models.
 
 ## Release rebuild
@@ -141,9 +108,17 @@ empty build/:
 | release_scan_8 | scan shift of the eighth rebuild | SCAN SHIFT PASS at both levels | 8 partition chains; all eleven top chains (3,276.6 s) |
 | release_flat_8 | flat timing of the eighth rebuild, both netlists and SPEFs | FLAT TIMING PASS in both modes at SS and FF | func setup +9.2 ps at SS (least group +157.6 ps), hold +18.7 ps at SS and +5.3 ps at FF; shift hold +24.1 and +1.4 ps; `make budget-legs` passes, 0 of 80 legs over (longest `cmd` 499.5 ps against 550; `scan_in` in shift 2092.9 ps against 2160) |
 | hold_fix_routed | release_top_9's first ECO through the second ECO of 61d8b69 (leg checks taken out), outside the rebuild | SIGNOFF PARTIAL, `--only slack`: PASS | the ECO's timer read 20 hold misses (worst -18.7 ps) and repaired them; route clean; setup +9.1 ps at SS, hold +8.0 ps |
+| release_slice_9 | ninth rebuild (fresh clone of dae8672, `make -k -j2 signoff FLAT_JOBS=2 SIGNOFF_THREADS=8`, from 23:06 UTC, not stopped, no flow change pulled in): partition flow | built in 104 min | global route +14.3 ps setup after repair; the ECO's first pass ran twice (one DRT-1231 stop, as its rule provides); second pass estimate +26.6 ps setup, +10.1 ps hold; routes clean; views committed (43fedde) |
+| release_slice_9_signoff | whole sign-off of release_slice_9 (`--record`, run by make) | SIGNOFF PASS | setup +26.9 ps at SS, hold +10.0 ps at FF, clock slew 38.4 ps, clock skew 76.9 ps, port skew 25.6 ps, 25,526 cells, IR 0.374%, 50.1 mW; scan shift 8 chains PASS |
+| release_slice_9_release | `signoff run --release` on release_slice_9, lock and record compared | SIGNOFF PASS | as above; 29 checks passed |
+| leg_max_delay_calib | release_top_9's routed top with a max delay to each partition input pin, less the view's setup time | timing probe | the check read the functional legs 5.0 to 13.5 ps longer than release_flat_8 (`rst` up to 1.6 ps shorter) and `scan_in` 21.1 ps longer; margins 5 and -16 ps |
+| leg_max_delay_top | release_top_9's tree through the repair stages with those checks (TOP_LEG_BUDGETS=1, committed off), outside the rebuild | not signed off: the second ECO's route was killed for memory beside the rebuild | global route -52.0 ps on the `s_axis` window, hold -7.4 ps on `scan_in` into `u_slice_0`; first ECO routed clean; second ECO estimate +11.8 ps setup, +10.0 ps hold |
+| release_top_10 | ninth rebuild: top flow on release_slice_9's views, about 00:51 to 02:43 UTC | built | global route +0.3 ps setup and +2.6 ps hold after repair; first ECO estimate +11.8 / +10.0 ps with no clock leaf split; second ECO +13.2 / +10.0 ps with 7 port skew buffers; routes clean |
+| release_top_10_signoff | whole sign-off of release_top_10 (`--record`, run by make, about 93 min) | SIGNOFF PASS | setup +13.1 ps at SS, hold +9.5 ps at FF in func and shift, port skew 41.4 ps, clock slew 37.5 ps, IR 1.939%, 415.4 mW, DRC, LVS and routing clean |
+| release_scan_9 | scan shift of the ninth rebuild | SCAN SHIFT PASS at both levels | 8 partition chains; all eleven top chains (3,909.6 s) |
 
 `make -k -j2 signoff FLAT_JOBS=2` took 3 h 20 min to the top's failed sign-off in the first rebuild, 3 h 39 min
-in the third, 4 h 49 min to the end of every step in the seventh and 4 h 27 min in the eighth (with `SIGNOFF_THREADS=8`), the partition's sign-off and scan shift running beside the top's flow. The fourth stopped twice (a
+in the third, 4 h 49 min to the end of every step in the seventh, 4 h 27 min in the eighth and 5 h 28 min in the ninth (with `SIGNOFF_THREADS=8`; a probe of the top's repair stages ran beside the ninth and slowed its top flow from 77 to about 110 min), the partition's sign-off and scan shift running beside the top's flow. The fourth stopped twice (a
 script error in the partition's ECO, and the memory that killed the top's second ECO once) and ran on from the stage
 that stopped, so its wall time is not a figure for the release. The fifth ran without a stop; its partition's
 sign-off failed at 80 min, so make did not start the top's sign-off, which was run by hand. Flat timing has not run to the end on a rebuilt
@@ -151,9 +126,10 @@ top that passes. The flow does not repeat bit for bit (detailed placement's mirr
 instances against 9,453 on the same inputs), so the rebuilt partition's views were committed (ad000b5) before the
 top's sign-off read them.
 
-The targets below come from the closure builds, which passed everything at both levels (slice_signoff_6 and
-top_signoff_8, flat timing and scan shift on top_eco_8). `signoff run --release` on that top also gave SIGNOFF PASS
-(release_probe_top, 5,354 s), but its partition views are not the committed ones any more.
+The targets below come from the ninth clean rebuild (fresh clone of dae8672, partition views of 43fedde) where it
+measured them, and from the closure builds (slice_signoff_6, top_eco_7, top_signoff_8) for the cell counts,
+utilisation and outlines, which the rebuild did not split out. The closure builds also passed everything at both
+levels, and `signoff run --release` on their top gave SIGNOFF PASS (release_probe_top, 5,354 s).
 
 ## Targets and results
 
@@ -169,19 +145,19 @@ top_signoff_8, flat timing and scan shift on top_eco_8). `signoff run --release`
 | partition utilisation | 54% | 55.1% placed before the tree, 58.7% routed (cells, taps and SRAMs over the core) | slice_signoff_6 |
 | partition outline | 1:2, width n x 1.728 um, height n x 8.64 um; 19,750 to 20,700 um2 | 100.224 x 198.72 um (1:1.98), 19,917 um2 | slice_signoff_6 |
 | top outline | about 230 x 840 um; at most 212,000 um2 | 235.008 x 872.64 um, 205,077 um2 | top_signoff_7 |
-| setup and hold, partition | clean at SS, TT and FF | setup +9.6 ps at SS, hold +7.3 ps at FF (+22.5 and +9.8 before the rebudget) | slice_signoff_6 |
-| slew, partition | within the Liberty limit | no pin over 320 ps | slice_signoff_6 |
-| setup and hold, top | clean at SS, TT and FF | setup +23.6 ps at SS, hold +10.0 ps at FF, in both modes; no endpoint misses | top_signoff_8 |
-| slew, top | within the Liberty limit | no pin over the limit (worst 313.5 ps against 320 in top_signoff_7) | top_signoff_8 |
-| clock slew and port skew, top | 60 ps and 50 ps | clock slew 35.1 ps; port skew 38.1 ps | top_signoff_8 |
-| flat timing across both levels | every partition pin group met in all eight contexts | FLAT TIMING PASS in both modes at SS and FF: setup +23.6 ps (least group +130.4 ps), hold +8.0 ps at FF (least group +10.1 ps); top_eco_7 had missed hold by 9.7 ps | make flat-timing on top_eco_8 |
-| partition budgets | rebudgeted once from flat timing | done; legs after the re-closure within every maximum but the north pair's cmd at 564.4 ps against 550 (flat slack +130.4 ps) | runs/rebudget.rst |
+| setup and hold, partition | clean at SS, TT and FF | setup +26.9 ps at SS, hold +10.0 ps at FF, in both modes | release_slice_9_signoff |
+| slew, partition | within the Liberty limit | no pin over 320 ps (`electrical` passes); clock slew 38.4 ps, port skew 25.6 ps | release_slice_9_signoff |
+| setup and hold, top | clean at SS, TT and FF | setup +13.1 ps at SS, hold +9.5 ps at FF, in both modes; no endpoint misses | release_top_10_signoff |
+| slew, top | within the Liberty limit | no pin over the limit (`electrical` passes) | release_top_10_signoff |
+| clock slew and port skew, top | 60 ps and 50 ps | clock slew 37.5 ps; port skew 41.4 ps | release_top_10_signoff |
+| flat timing across both levels | every partition pin group met in all eight contexts | FLAT TIMING PASS in both modes at SS and FF: func setup +13.1 ps (least partition group +129.4 ps), hold +15.6 ps at SS and +4.4 ps at FF (`ul` of `u_slice_6`); shift hold +17.8 and +10.0 ps | release_flat_9 |
+| partition budgets | rebudgeted once from flat timing | rebudgeted once (runs/rebudget.rst); on the ninth rebuild 3 of 80 legs over their maxima: `ul_in` of the north pair 485.7 ps against 420 (flat slack +164.9 ps) and the tester's `scan_in[1]` 2228.8 ps against 2160 in shift (`make budget-legs` fails) | budget_legs_9 |
 | SLVT share | at most 32% of cells | 0.2% in the partition, 3.9% of the spine's cells without taps and fill | slice_signoff_6, top_eco_7 |
-| scan chains | every flop on a chain, each shifts; no chain longer than the partition chains | partition 8 chains of 377 or 378 flops; top 11 chains: 3,016 to 3,024 through the partitions, two spine chains of 2,500 and the `clk_reg` chain of 76; the partition's chains pass on its final netlist; all eleven top chains pass on top_eco_8's netlist (1,601 s) | make scan-shift on slice_signoff_6 and top_eco_8 |
-| static IR drop | 0.5% partition, 2.0% top per rail | 0.37% in the partition; 1.90% worst rail at the top | slice_signoff_6, top_signoff_8 |
-| DRC and LVS | clean | 0 judged markers at both levels; LVS passes at both (metal traced to pins, the kit has no deck) | slice_signoff_6, top_signoff_8 |
-| power at TT | stated in the specification | 49.2 mW per partition, 408.2 mW for the engine (SRAMs estimated) | slice_signoff_6, top_signoff_8 |
-| line and branch coverage | 90% | 98.5% and 96.6% at the partition, 99.0% and 98.5% at the top | slice_signoff_6, top_signoff_8 |
+| scan chains | every flop on a chain, each shifts; no chain longer than the partition chains | partition 8 chains of 377 or 378 flops; top 11 chains: 3,016 to 3,024 through the partitions, two spine chains of 2,500 and the `clk_reg` chain of 76; the partition's chains pass on its final netlist; all eleven top chains pass on the ninth rebuild's netlist (3,909.6 s) | release_scan_9 |
+| static IR drop | 0.5% partition, 2.0% top per rail | 0.374% in the partition; 1.939% worst rail at the top | release_slice_9_signoff, release_top_10_signoff |
+| DRC and LVS | clean | 0 judged markers at both levels; LVS passes at both (metal traced to pins, the kit has no deck) | release_slice_9_signoff, release_top_10_signoff |
+| power at TT | stated in the specification | 50.1 mW per partition, 415.4 mW for the engine (SRAMs estimated) | release_slice_9_signoff, release_top_10_signoff |
+| line and branch coverage | 90% | 98.5% and 96.6% at the partition, 99.0% and 98.5% at the top | release_slice_9_signoff, release_top_10_signoff |
 
 ## Cells and utilisation
 
@@ -236,42 +212,35 @@ Closed at this commit:
 - The spine's core flops on two chains of 2,500, so that no chain is longer than the chains through the partitions.
 - The hand-off set (`make handoff`, with its manifest), the partition's views and plain SDCs committed under
   handoff/ (now from the ninth rebuild's partition, release_slice_9), and the plain SDCs shown to give the project's slack
-  per port group on the earlier partition (runs/handoff_sdc.rst). The manifest is not committed, since the set
-  needs flat timing on a top that passes.
+  per port group on the earlier partition (runs/handoff_sdc.rst). The manifest is not yet committed: it is to
+  be built from the ninth rebuild, whose top passes, once its top's `--release` has run.
 - RTL freeze at commit 4a7c7f9, with the scan port widening after it (runs/rtl_freeze.rst).
+- The ninth clean rebuild (fresh clone of dae8672, uninterrupted, 5 h 28 min): SIGNOFF PASS at both levels
+  (release_slice_9_signoff, release_top_10_signoff), scan shift through all eight partition chains and all eleven
+  top chains, FLAT TIMING PASS in both modes at SS and FF, the four-state reset and floorplan checks, and
+  `signoff run --release` on the partition (SIGNOFF PASS, release_slice_9_release).
 - The scan shift simulation through every chain at both levels, and flat timing across both levels in OpenSTA,
   each seen to fail on a bad input.
 
 Open:
 
-- The `cmd` inputs of the north pair take 564.4 ps outside against their rebudgeted 550 ps on the closure build
-  (flat slack +130.4 ps). On the third rebuild's top four groups run over: `cmd` 565.9 ps (550), `ld` 560.4 ps
-  (540), `ul_in` 506.5 ps (420) and `ul_out` 751.7 ps (480), all with positive flat slack (release_flat_3). On the
-  seventh rebuild's top the north pair's `cmd` takes 614.3 ps against 550 (flat slack +95.0 ps; release_flat_7).
-  `make budget-legs` lists every leg over its maximum and fails while any stands. The eighth rebuild's top, whose
-  repair stages held each partition input to its budget by an output delay at the pin (013023e), passed it with
-  no leg over (release_flat_8), but those output delays also hid the views' hold checks at the pins from the
-  repairs, and that top failed hold there; they were taken out (4bb16ed). `set_max_delay` keeps the hold checks
-  but counts each pin's view setup time into the budget; it has not been tried.
+- `make budget-legs` fails: the committed top flow does not hold the legs into the partitions to the partition's
+  budgets. On the ninth rebuild the `ul_in` inputs of the north pair take 485.7 ps outside against 420 (flat slack
+  +164.9 ps) and the tester's `scan_in[1]` into `u_slice_0` 2228.8 ps in shift against 2160 (budget_legs_9); on the
+  seventh the north pair's `cmd` took 614.3 ps against 550, and on the closure build 564.4 ps. Flat timing passes in
+  every one. Two attempts: an output delay at each partition input pin held every leg on the eighth rebuild but hid
+  the views' hold checks at the pins, and that top failed hold (taken out in 4bb16ed); a max delay to each pin less
+  the view's setup time keeps those checks (`flow/hdpc_top/leg_budgets.tcl`, `make ... TOP_LEG_BUDGETS=1`, off by
+  default) and reached a second-ECO estimate of +11.8 ps setup and +10.0 ps hold on the eighth rebuild's tree
+  (leg_max_delay_top), but has not been routed to the end, judged by `make budget-legs` or signed off.
 - A shorter clock trunk up the spine was tried at the tree stage (runs/hdpc_top_trunk.rst). It cut insertion by
   70 ps but hold cells by only 3%, and it was not taken into the flow.
 - In shift mode OpenSTA passes no clock through a clock gate whose test enable is held at 1, so the flat shift runs
   time only the registers outside gated branches (2,688 of the partition's 3,019 registers have no clock there).
   The sign-off times every register at each level.
-- Release 1.0 is not tagged. Eight clean rebuilds each missed (see Release rebuild). The top's slew miss of the
-  third is fixed by moving each new hold cell to its loads (hold_move, and release_top_5). The fourth rebuild's
-  partition missed clock slew on one leaf and slew by 3 ps; its tree now builds leaves of at most ten registers
-  within 30 um (cts_cluster). The fifth rebuild's partition missed setup, hold and clock slew; the two-pass ECO with
-  the clock pin move is committed (eco_two_pass). The sixth rebuild's partition passed after the ECO's reroute of
-  nets left in violations (f08dd9a); its top missed shift hold at FF by 6.4 ps on the tester's `scan_in[6]` into
-  `u_slice_0` (release_top_7_signoff), a path that no top stage repaired, now seen by hold repair (e1c60ae). The
-  seventh rebuild ran uninterrupted: its partition, scan shift and shift hold passed, and its top failed slew and
-  clock slew on one clock leaf that its first ECO split badly (release_top_8_signoff), now handled by repeating the
-  leaf's net (2340918; checked through both routed ECOs on that top, clock_split_routed, but not signed off). A clean, uninterrupted
-  rebuild that passes at both levels, `--release` at both, the hand-off manifest and the tag remain. `--release`
-  also fails while any pending row stands, and budget_legs is one. The eighth rebuild passed at the partition, in
-  scan shift, flat timing and budget legs; its top failed hold at FF at the partitions' inputs (-8.6 ps in func,
-  -20.2 ps in shift), which its leg checks had hidden from the flow (release_top_9_signoff, fixed in 4bb16ed).
+- Release 1.0 is not tagged. The ninth clean rebuild passed at both levels; `signoff run --release` on its top,
+  the hand-off manifest from it and the tag remain. The eight rebuilds before it each missed one check, each fixed
+  in the flow since (Release rebuild, and runs/release_1_0.rst).
 - On the fifth rebuild the partition's FF view asked 20.7 ps less hold at `u_slice_1/ld_row[3]` than the partition
   itself does with the 35 ps clock edge that the top delivers (5.6 ps from the edge, which the views took as ideal,
   15.1 ps from the 5% derates of the partition's SDC, which the views' checks leave out), and flat timing failed hold
