@@ -133,3 +133,4 @@ release_scan_9,both,5a6812a,scan shift,,,,,,,,"scan shift of the ninth rebuild: 
 release_flat_9,both,5a6812a,flat timing,13.1,,4.4,,,,,"flat timing of the ninth rebuild (release_top_10 with release_slice_9), about 03:50 to 04:35 UTC, two runs at a time: FLAT TIMING PASS in both modes at SS and FF; func setup +13.1 ps at SS (least partition group +129.4 ps, ld of u_slice_7), hold +15.6 ps at SS and +4.4 ps at FF (ul of u_slice_6); shift hold +17.8 ps at SS and +10.0 ps at FF"
 budget_legs_9,both,5a6812a,budget legs,,,,,,,,"make budget-legs on release_flat_9: BUDGET LEGS FAIL, 3 of 80 legs over their maxima: ul_in of u_slice_6 and u_slice_7 at 485.7 and 485.5 ps against 420 (flat slack +164.9 and +164.8 ps) and in shift the tester's scan_in[1] into u_slice_0 at 2228.8 ps against 2160; the others within: cmd 509.6 ps (550), mul 534.0 (560), ld 531.1 (540), rst 273.3 (350), coef 340.2 (410), cand 403.2 (470), ul_out 388.3 (480); the top flow as committed holds no leg to its budget"
 release_rebuild_9,both,5a6812a,rebuild,,,,,,,,"make -k -j2 signoff FLAT_JOBS=2 SIGNOFF_THREADS=8 in a fresh clone of dae8672 (only the partition's views and plain SDCs committed and pulled in before the top's sign-off, 43fedde), uninterrupted: about 328 min from 23:06 to the end of make (exit 2, budget-legs failed); partition SIGNOFF PASS, top SIGNOFF PASS, SCAN SHIFT PASS at both levels, FLAT TIMING PASS in both modes at SS and FF, RESET FOUR-STATE PASS, FLOORPLAN PASS, BUDGET LEGS FAIL (3 of 80); the leg_max_delay_top probe ran beside it and slowed the top's flow (about 110 min against 77 in the eighth)"
+ci_16261f7,both,5a6812a,CI,,,,,,,,".ci/run with make -j3 --output-sync=target test in a clean clone of 16261f7 (the TOP_LEG_BUDGETS option, off; records of the ninth rebuild) with an empty HOME: passed in 1250 s, over the 20-minute aim, on a machine also running the top's --release and a top ECO probe"
