@@ -12,13 +12,13 @@ edge. Signals route on M1 to M7, and M8 and M9 carry power only. What the engine
 register protocol are given in the Murun-HDPC specification and the Murun-HDPC interface. This guide covers what you
 need to place the block on the chip.
 
-The partition figures in this guide come from the release's third clean rebuild, signed off on the RTL of
-commit 4a7c7f9 in run release_slice_3_signoff, after the rebudget of its port budgets. The views and plain SDCs
-committed under handoff/ are newer: they come from the ninth clean rebuild's partition (release_slice_9, insertion
-344.5 ps at SS, 255.5 ps at TT and 206.2 ps at FF, written at the clock edge that the top delivers); its sign-off
-is given in runs/release_1_0.rst, Ninth rebuild. The top figures come from run
-top_signoff_8 on its final database top_eco_8 (RTL of 5a6812a, scan ports widened), which was built on the
-partition of the earlier closure (slice_signoff_6); the rebuild's top is not yet signed off (see Open items). Every figure that involves the SRAMs rests on their typical-only views and on estimated SRAM power.
+Release 1.0 is the ninth clean rebuild (runs/release_1_0.rst, Ninth rebuild): its partition release_slice_9
+(insertion 344.5 ps at SS, 255.5 ps at TT and 206.2 ps at FF, written at the clock edge that the top delivers) and
+its top release_top_10 both passed the whole sign-off and ``signoff run --release``, and the views and plain SDCs
+committed under handoff/ are that partition's, listed with the rest of the set in handoff/MANIFEST.tsv. Other
+figures in this guide name the run that made them; the older ones are the port budget and leg figures of the rebudget, from the third
+clean rebuild's partition (release_slice_3_signoff, RTL of 4a7c7f9) and from the closure top top_signoff_8 on
+top_eco_8 (RTL of 5a6812a, scan ports widened), built on the partition of the earlier closure (slice_signoff_6). Every figure that involves the SRAMs rests on their typical-only views and on estimated SRAM power.
 
 Views
 =====
@@ -360,7 +360,7 @@ What the layout leaves to the chip
 Open items and known weaknesses
 ===============================
 
-Two rows stand in the pending list (``budget_legs`` and ``release_rebuild``). The top as built does not hold every
+One row stands in the pending list (``budget_legs``). The top as built does not hold every
 leg into a partition to the partition's rebudgeted table: which group runs over changes from build to build (the
 north pair's ``cmd`` on the closure build and the seventh clean rebuild, its ``ul_in`` on the ninth), and the
 tester's ``scan_in`` into ``u_slice_0`` runs over in shift on the seventh and ninth. ``make budget-legs`` compares
@@ -397,7 +397,7 @@ checks there, and that top failed hold at the partitions' inputs, so it was take
 to each pin less the view's setup time, keeps the hold checks; it is in the flow behind ``TOP_LEG_BUDGETS=1``, off
 by default, since no top built with it has yet been routed to the end and signed off.
 
-The release (``release_rebuild``): eight clean rebuilds each missed one check, since the flow does not repeat bit for
+The release: eight clean rebuilds each missed one check, since the flow does not repeat bit for
 bit: the first the top's clock port skew, the second the partition's setup by 3.3 ps, the third the top's slew
 limit on ten nets behind hold cells, the fourth the partition's clock slew on one leaf and its slew by 3 ps, the
 fifth the partition's setup, hold and clock slew, the sixth the top's hold in shift at FF on the tester's
@@ -406,7 +406,8 @@ hold at FF at the partitions' inputs, hidden by the trial leg check. Each is fix
 rebuild passed the whole sign-off at both levels (release_slice_9_signoff, setup +26.9 ps and hold +10.0 ps;
 release_top_10_signoff, setup +13.1 ps and hold +9.5 ps), scan shift through every chain, flat timing in both
 modes at SS and FF (least flat hold 4.4 ps at FF on the ``ul`` pins of ``u_slice_6``), and ``signoff run
---release`` on the partition. The top's ``--release``, the hand-off manifest and the tag remain.
+--release`` at both levels; its hand-off set was built with its manifest, and release 1.0 is tagged on it. Only
+``budget_legs`` stays open.
 
 Other weaknesses that you should know:
 

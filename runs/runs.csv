@@ -134,3 +134,5 @@ release_flat_9,both,5a6812a,flat timing,13.1,,4.4,,,,,"flat timing of the ninth 
 budget_legs_9,both,5a6812a,budget legs,,,,,,,,"make budget-legs on release_flat_9: BUDGET LEGS FAIL, 3 of 80 legs over their maxima: ul_in of u_slice_6 and u_slice_7 at 485.7 and 485.5 ps against 420 (flat slack +164.9 and +164.8 ps) and in shift the tester's scan_in[1] into u_slice_0 at 2228.8 ps against 2160; the others within: cmd 509.6 ps (550), mul 534.0 (560), ld 531.1 (540), rst 273.3 (350), coef 340.2 (410), cand 403.2 (470), ul_out 388.3 (480); the top flow as committed holds no leg to its budget"
 release_rebuild_9,both,5a6812a,rebuild,,,,,,,,"make -k -j2 signoff FLAT_JOBS=2 SIGNOFF_THREADS=8 in a fresh clone of dae8672 (only the partition's views and plain SDCs committed and pulled in before the top's sign-off, 43fedde), uninterrupted: about 328 min from 23:06 to the end of make (exit 2, budget-legs failed); partition SIGNOFF PASS, top SIGNOFF PASS, SCAN SHIFT PASS at both levels, FLAT TIMING PASS in both modes at SS and FF, RESET FOUR-STATE PASS, FLOORPLAN PASS, BUDGET LEGS FAIL (3 of 80); the leg_max_delay_top probe ran beside it and slowed the top's flow (about 110 min against 77 in the eighth)"
 ci_16261f7,both,5a6812a,CI,,,,,,,,".ci/run with make -j3 --output-sync=target test in a clean clone of 16261f7 (the TOP_LEG_BUDGETS option, off; records of the ninth rebuild) with an empty HOME: passed in 1250 s, over the 20-minute aim, on a machine also running the top's --release and a top ECO probe"
+release_top_10_release,hdpc_top,5a6812a,sign-off,13.1,,9.5,,0,,224725,"signoff run --release on release_top_10 (-j 8, its own --out, 04:16 to 05:45 UTC) with the lock, the rebuilt views and the record compared: SIGNOFF PASS, 31 checks passed (record 20 of 20)"
+handoff_9,both,5a6812a,hand-off,,,,,,,,"make handoff in the ninth rebuild's clone at 43fedde (build/ of the rebuild, nothing rebuilt): 348 files in build/handoff (534 MB) listed in MANIFEST.tsv with run, commit and sha256; the top GDS holds 8 copies of hdpc_slice, 4 mirrored, the SRAM cells empty; HANDOFF SDC CHECK PASS, 44 rows within 0.1 ps between the project SDC in OpenROAD and the plain SDC in sta on release_slice_9's 7_eco; make handoff-sdc-check-perturbed (cmd budget 550 to 551 ps in a scratch copy): the comparison fails on func setup cmd_* by -1.000 ps, as it must; the small views and the manifest copied to handoff/ by make handoff-commit-copy (the views unchanged from 43fedde)"

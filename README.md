@@ -23,27 +23,69 @@ the spine, the south strip with the stream ports at the bottom.*
 *The south 93 um of `hdpc_top` (top_eco_7): the 43.2 um stream strip with the load and unload front ends at the
 foot of the spine, and the bottom of pair 0 on either side.*
 
-**Status: the ninth clean rebuild passed the whole sign-off at both levels (release_slice_9_signoff,
-release_top_10_signoff), scan shift through every chain at both levels and flat timing; release 1.0 is not yet
-tagged.** The release asks for one clean rebuild (`make -k -j2 signoff FLAT_JOBS=2` from an empty build/) that passes
-at both levels, then `signoff run --release` at both. The ninth rebuild, a fresh clone of dae8672 run without a stop,
-is the first to pass at both levels: partition setup +26.9 ps and hold +10.0 ps, top setup +13.1 ps and hold +9.5 ps,
-FLAT TIMING PASS in both modes at SS and FF (release_flat_9). `signoff run --release` passed on its partition
-(release_slice_9_release). The eight rebuilds before it each missed somewhere, because the flow does not repeat bit
-for bit and each layout lands a little differently; each miss was fixed in the flow and is told in
-runs/release_1_0.rst and in the Release rebuild table: the top's port skew (first), the partition's setup
-(second), the top's slew behind hold cells (third), the partition's clock slew and slew (fourth), the partition's
-setup, hold and clock slew (fifth), shift hold from the tester's `scan_in` (sixth), a badly split clock leaf
-(seventh), and hold at the partitions' inputs hidden by leg checks in the top's repairs (eighth, taken out in
-4bb16ed). Still open: `make budget-legs`, since the committed top flow does not hold the legs into the partitions
-to the partition's budgets (see Open), the top's `--release`, the hand-off manifest and the tag. The flow at this commit
-differs from the rebuild's only by the `TOP_LEG_BUDGETS` option of the top's repair stages (8c17421), which is off by
-default and leaves them as they were.
+**Status: release 1.0 (tag `v1.0`).** The ninth clean rebuild, a fresh clone of dae8672 run without a stop, passed
+the whole sign-off and `signoff run --release` at both levels (release_slice_9_release, release_top_10_release),
+scan shift through every chain at both levels and flat timing in both modes at SS and FF (release_flat_9), and its
+hand-off set was built with its manifest (handoff_9). It failed only `make budget-legs` (3 of 80 legs over), which
+stays open (see Release 1.0). The eight rebuilds before it each missed one check, each fixed in the flow since:
+the top's port skew (first), the partition's setup (second), the top's slew behind hold cells (third), the
+partition's clock slew and slew (fourth), the partition's setup, hold and clock slew (fifth), shift hold from the
+tester's `scan_in` (sixth), a badly split clock leaf (seventh), and hold at the partitions' inputs hidden by leg
+checks in the top's repairs (eighth, taken out in 4bb16ed); runs/release_1_0.rst tells each. The flow at this
+commit differs from the rebuild's only by the `TOP_LEG_BUDGETS` option of the top's repair stages (8c17421), off by
+default.
 The partition's port budgets were rebudgeted once from flat timing
 (runs/rebudget.rst). The RTL is frozen at commit 4a7c7f9, with the top's scan ports widened after it at 5a6812a
 (runs/rtl_freeze.rst). Each figure below names the run that made it; the Release rebuild table gives the
 rebuilds', and the targets table the ninth rebuild's. Figures at the top rest on the partition's views, and every
 figure that touches the SRAMs rests on their typical-only models.
+
+## Release 1.0
+
+Release 1.0 (annotated tag `v1.0`) is the engine as built by the ninth clean rebuild: a fresh clone of dae8672 with
+an empty build/, `make -k -j2 signoff FLAT_JOBS=2 SIGNOFF_THREADS=8`, run without a stop, the partition's views and
+plain SDCs committed from it (43fedde) before the top's sign-off. Every figure in this section and in the targets
+table below comes from that rebuild, unless a row names another run. The tagged commit adds records, the hand-off
+manifest and the `TOP_LEG_BUDGETS` option of the top's repair stages (off by default, so the flow is the rebuild's).
+
+What 1.0 contains:
+
+- The RTL at `MUL_OCTETS` = 80 (frozen at 4a7c7f9, scan ports widened at 5a6812a), the reference model with its
+  fifteen cases, the self-checking testbench, and the four-state reset simulation.
+- The flow that builds the partition `hdpc_slice` and the top `hdpc_top` to GDS, with the constraints of both modes.
+- The hand-off set, built by `make handoff` into build/handoff: the partition's LEF, Liberty at SS, TT and FF,
+  netlist, SPEF and plain SDCs of both modes; the merged top GDS with the eight partitions (the SRAMs empty black
+  boxes); the top's netlist, SPEF and SDCs; and the flat timing tables and worst path reports. handoff/MANIFEST.tsv
+  lists each of its 348 files with the run and commit that made it and its checksum; the LEF, Liberty and SDCs are
+  committed beside it.
+- The integration notes (doc/integration.rst) and the run records (runs/).
+
+Its verdicts:
+
+| check | verdict | figures | run |
+|---|---|---|---|
+| partition sign-off and `--release` | SIGNOFF PASS, both | setup +26.9 ps at SS, hold +10.0 ps at FF, clock slew 38.4 ps, IR 0.374%, 50.1 mW | release_slice_9_signoff, release_slice_9_release |
+| top sign-off and `--release` | SIGNOFF PASS, both | setup +13.1 ps at SS, hold +9.5 ps at FF, port skew 41.4 ps, clock slew 37.5 ps, IR 1.939%, 415.4 mW | release_top_10_signoff, release_top_10_release |
+| scan shift | SCAN SHIFT PASS at both levels | 8 partition chains, all 11 top chains | release_scan_9 |
+| release_flat_9 | flat timing of the ninth rebuild, both netlists and SPEFs | FLAT TIMING PASS in both modes at SS and FF | func setup +13.1 ps at SS (least group +129.4 ps), hold +15.6 ps at SS and +4.4 ps at FF; shift hold +17.8 and +10.0 ps; `make budget-legs` fails with 3 of 80 legs over (north pair `ul_in` 485.7 ps against 420; `scan_in` in shift 2228.8 ps against 2160) |
+| release_top_10_release | `signoff run --release` on release_top_10, lock, rebuilt views and record compared (04:16 to 05:45 UTC) | SIGNOFF PASS | as release_top_10_signoff; 31 checks passed |
+| handoff_9 | `make handoff` in the ninth rebuild's clone at 43fedde, nothing rebuilt | built | 348 files with their runs and checksums in MANIFEST.tsv; HANDOFF SDC CHECK PASS (44 rows within 0.1 ps), and the check fails on a budget raised by 1 ps |
+| flat timing | FLAT TIMING PASS in both modes at SS and FF | func setup +13.1 ps, hold +4.4 ps at FF; shift hold +10.0 ps at FF | release_flat_9 |
+| hand-off SDC check | HANDOFF SDC CHECK PASS, and fails on a changed budget | 44 port group rows within 0.1 ps | handoff_9 |
+| budget legs | BUDGET LEGS FAIL, open | 3 of 80 legs over the partition's budgets | budget_legs_9 |
+
+`make -k -j2 signoff` took about 328 min on this rebuild; `make` ended with exit 2 on `budget-legs` alone.
+
+Open in 1.0 (signoff/pending, and What is closed and what is open below):
+
+- `budget_legs`: the top as built does not hold every leg into a partition to the partition's budgets. The north
+  pair's `ul_in` takes 485.7 ps against 420 and the tester's `scan_in[1]` 2228.8 ps against 2160 in shift; flat
+  timing passes with them. A receiver that builds its own top around the partition gets budgets that this top does
+  not give those inputs. The flow's leg checks (`TOP_LEG_BUDGETS=1`) stay off until a top built with them is signed
+  off.
+- Thin places: flat hold at FF 4.4 ps on the `ul` pins of `u_slice_6`; the top's IR at 1.939% of 2%; the `s_axis`
+  capture window, closed by the ECOs; the views' hold at SS leaving out the partition's derates; the SRAMs'
+  typical-only models and estimated power.
 
 ## Release rebuild
 
@@ -212,13 +254,14 @@ Closed at this commit:
 - The spine's core flops on two chains of 2,500, so that no chain is longer than the chains through the partitions.
 - The hand-off set (`make handoff`, with its manifest), the partition's views and plain SDCs committed under
   handoff/ (now from the ninth rebuild's partition, release_slice_9), and the plain SDCs shown to give the project's slack
-  per port group on the earlier partition (runs/handoff_sdc.rst). The manifest is not yet committed: it is to
-  be built from the ninth rebuild, whose top passes, once its top's `--release` has run.
+  per port group on the earlier partition (runs/handoff_sdc.rst). The manifest (handoff/MANIFEST.tsv,
+  348 files) comes from the ninth rebuild (handoff_9).
 - RTL freeze at commit 4a7c7f9, with the scan port widening after it (runs/rtl_freeze.rst).
 - The ninth clean rebuild (fresh clone of dae8672, uninterrupted, 5 h 28 min): SIGNOFF PASS at both levels
   (release_slice_9_signoff, release_top_10_signoff), scan shift through all eight partition chains and all eleven
   top chains, FLAT TIMING PASS in both modes at SS and FF, the four-state reset and floorplan checks, and
-  `signoff run --release` on the partition (SIGNOFF PASS, release_slice_9_release).
+  `signoff run --release` at both levels (SIGNOFF PASS, release_slice_9_release, release_top_10_release). Release
+  1.0 is tagged on it.
 - The scan shift simulation through every chain at both levels, and flat timing across both levels in OpenSTA,
   each seen to fail on a bad input.
 
@@ -238,9 +281,6 @@ Open:
 - In shift mode OpenSTA passes no clock through a clock gate whose test enable is held at 1, so the flat shift runs
   time only the registers outside gated branches (2,688 of the partition's 3,019 registers have no clock there).
   The sign-off times every register at each level.
-- Release 1.0 is not tagged. The ninth clean rebuild passed at both levels; `signoff run --release` on its top,
-  the hand-off manifest from it and the tag remain. The eight rebuilds before it each missed one check, each fixed
-  in the flow since (Release rebuild, and runs/release_1_0.rst).
 - On the fifth rebuild the partition's FF view asked 20.7 ps less hold at `u_slice_1/ld_row[3]` than the partition
   itself does with the 35 ps clock edge that the top delivers (5.6 ps from the edge, which the views took as ideal,
   15.1 ps from the 5% derates of the partition's SDC, which the views' checks leave out), and flat timing failed hold
