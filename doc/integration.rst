@@ -395,7 +395,8 @@ was built with a trial check in its repair stages that held each partition input
 legs ran over (release_flat_8); that check, an output delay at each partition pin, also removed the views' hold
 checks there, and that top failed hold at the partitions' inputs, so it was taken out. A second check, a max delay
 to each pin less the view's setup time, keeps the hold checks; it is in the flow behind ``TOP_LEG_BUDGETS=1``, off
-by default, since no top built with it has yet been routed to the end and signed off.
+by default: on the eighth rebuild's tree, routed to the end, it held every leg (flat runs at SS) and passed sign-off's
+slack check, but no whole sign-off or clean rebuild has yet been made with it.
 
 The release: eight clean rebuilds each missed one check, since the flow does not repeat bit for
 bit: the first the top's clock port skew, the second the partition's setup by 3.3 ps, the third the top's slew

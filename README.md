@@ -70,6 +70,7 @@ Its verdicts:
 | release_flat_9 | flat timing of the ninth rebuild, both netlists and SPEFs | FLAT TIMING PASS in both modes at SS and FF | func setup +13.1 ps at SS (least group +129.4 ps), hold +15.6 ps at SS and +4.4 ps at FF; shift hold +17.8 and +10.0 ps; `make budget-legs` fails with 3 of 80 legs over (north pair `ul_in` 485.7 ps against 420; `scan_in` in shift 2228.8 ps against 2160) |
 | release_top_10_release | `signoff run --release` on release_top_10, lock, rebuilt views and record compared (04:16 to 05:45 UTC) | SIGNOFF PASS | as release_top_10_signoff; 31 checks passed |
 | handoff_9 | `make handoff` in the ninth rebuild's clone at 43fedde, nothing rebuilt | built | 348 files with their runs and checksums in MANIFEST.tsv; HANDOFF SDC CHECK PASS (44 rows within 0.1 ps), and the check fails on a budget raised by 1 ps |
+| leg_max_delay_routed | leg_max_delay_top's second ECO routed to the end on its third try (twice killed for memory beside the rebuild), outside the rebuild | SIGNOFF PARTIAL, `--only slack`: PASS; BUDGET LEGS PASS on flat runs at SS | setup +24.7 ps at SS, hold +6.8 ps; 0 of 80 legs over (`cmd` 495.3 ps, `ul_in` 356.6 ps, `scan_in` 2147.0 ps in shift against 2160); no FF flat run |
 | flat timing | FLAT TIMING PASS in both modes at SS and FF | func setup +13.1 ps, hold +4.4 ps at FF; shift hold +10.0 ps at FF | release_flat_9 |
 | hand-off SDC check | HANDOFF SDC CHECK PASS, and fails on a changed budget | 44 port group rows within 0.1 ps | handoff_9 |
 | budget legs | BUDGET LEGS FAIL, open | 3 of 80 legs over the partition's budgets | budget_legs_9 |
@@ -275,7 +276,9 @@ Open:
   the views' hold checks at the pins, and that top failed hold (taken out in 4bb16ed); a max delay to each pin less
   the view's setup time keeps those checks (`flow/hdpc_top/leg_budgets.tcl`, `make ... TOP_LEG_BUDGETS=1`, off by
   default) and reached a second-ECO estimate of +11.8 ps setup and +10.0 ps hold on the eighth rebuild's tree
-  (leg_max_delay_top), but has not been routed to the end, judged by `make budget-legs` or signed off.
+  (leg_max_delay_top); routed to the end, it passed sign-off's `slack` (setup +24.7 ps, hold +6.8 ps) and
+  `make budget-legs` on flat runs at SS, with no leg over (scan_in 2147.0 ps against 2160; leg_max_delay_routed). No
+  whole sign-off, flat run at FF or clean rebuild has been made with it, so it stays off.
 - A shorter clock trunk up the spine was tried at the tree stage (runs/hdpc_top_trunk.rst). It cut insertion by
   70 ps but hold cells by only 3%, and it was not taken into the flow.
 - In shift mode OpenSTA passes no clock through a clock gate whose test enable is held at 1, so the flat shift runs
