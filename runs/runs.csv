@@ -138,3 +138,4 @@ release_top_10_release,hdpc_top,5a6812a,sign-off,13.1,,9.5,,0,,224725,"signoff r
 handoff_9,both,5a6812a,hand-off,,,,,,,,"make handoff in the ninth rebuild's clone at 43fedde (build/ of the rebuild, nothing rebuilt): 348 files in build/handoff (534 MB) listed in MANIFEST.tsv with run, commit and sha256; the top GDS holds 8 copies of hdpc_slice, 4 mirrored, the SRAM cells empty; HANDOFF SDC CHECK PASS, 44 rows within 0.1 ps between the project SDC in OpenROAD and the plain SDC in sta on release_slice_9's 7_eco; make handoff-sdc-check-perturbed (cmd budget 550 to 551 ps in a scratch copy): the comparison fails on func setup cmd_* by -1.000 ps, as it must; the small views and the manifest copied to handoff/ by make handoff-commit-copy (the views unchanged from 43fedde)"
 leg_max_delay_routed,hdpc_top,5a6812a,ECO probe,24.7,,6.8,,0,,,"leg_max_delay_top's first ECO through the second ECO with the max-delay leg checks (TOP_LEG_BUDGETS=1 logic, 7 threads), run again after its detailed route was killed for memory twice beside the rebuild: routed clean and extracted; signoff run --only slack (6 threads, 946 s): PASS, setup +24.7 ps at SS, hold +6.8 ps; flat timing at SS alone in both modes (make flat-run-func_ss flat-run-shift_ss with release_slice_8's netlist and SPEF): both runs pass, func setup +24.7 ps; make budget-legs: BUDGET LEGS PASS, 0 of 80 over, longest cmd 495.3 ps (550), mul 435.7 (560), ld 478.1 (540), ul_in 356.6 (420), rst 214.3 (350), coef 371.8 (410), cand 409.7 (470), ul_out 402.8 (480), scan_in in shift 2147.0 (2160); no other sign-off check and no FF flat run were made, and the top is release_top_9's tree, not a rebuild"
 ci_6cb1ed2_1,both,5a6812a,CI,,,,,,,,".ci/run in a clean clone of 6cb1ed2 (release records, manifest) with an empty HOME: FAILED in signoff-early: the trial top's synthesis in ORFS ran two yosys steps side by side under make -j3 and mem_dump.py read an empty mem.json (JSONDecodeError); 16261f7, with the same flow, had passed; run again"
+ci_6cb1ed2_2,both,5a6812a,CI,,,,,,,,".ci/run in a clean clone of 6cb1ed2, run again, with an empty HOME: passed in 961 s; 6cb1ed2 is tagged v1.0"
