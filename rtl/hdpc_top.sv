@@ -38,6 +38,8 @@ module hdpc_top
   logic rst;
   logic [PAIRS-1:0] pair_rst_n;
   logic rst_reg;
+  logic reg_rst_sync;
+  logic cross_rst;
   logic cross_req;
   logic [1:0] cross_kind;
   logic [7:0] cross_rows;
@@ -105,9 +107,18 @@ module hdpc_top
     .rst(rst_reg)
   );
 
+  // The core side of the register crossing is reset by either reset. Held by rst_reg_n too, it cannot take the
+  // register side's request from before that side's reset when rst_n is released first.
+  hdpc_reset_sync u_reg_reset_core (
+    .clk(clk),
+    .pin_rst_n(rst_reg_n),
+    .rst(reg_rst_sync)
+  );
+
   // distribute the core reset through one register for the spine and one for each pair
   always_ff @(posedge clk) begin
     rst <= rst_sync;
+    cross_rst <= rst_sync || reg_rst_sync;
     pair_rst_n <= {PAIRS{!rst_sync}};
   end
 
@@ -133,7 +144,7 @@ module hdpc_top
 
   hdpc_core_if u_core_if (
     .clk(clk),
-    .rst(rst),
+    .rst(cross_rst),
     .cross_req(cross_req),
     .cross_kind(cross_kind),
     .cross_rows(cross_rows),

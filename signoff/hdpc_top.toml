@@ -52,7 +52,7 @@ reason = "the scan chains are stitched in the layout; the RTL ties the scan outp
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "rst_reg_n"]
-reason = "outside pins, each into a two-flop synchroniser of its own domain"
+reason = "outside pins, each into a two-flop synchroniser in every domain that it resets: rst_n in clk, rst_reg_n in clk_reg and in clk for the core side of the register crossing"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -62,7 +62,7 @@ reason = "four-phase request and acknowledge between clk_reg and clk"
 [[crossing]]
 scheme = "qualified"
 from = ["u_regport.cross_kind", "u_regport.cross_rows", "u_regport.cross_cols", "u_core_if.cross_data"]
-reason = "payloads held stable while the request or the acknowledge is high"
+reason = "payloads held stable while the request or the acknowledge is high; rst_reg_n resets the core side too, so the core never samples a request or payload from before the register side's reset"
 
 # ports that the specification leaves free: clock drivers, resets, scan, and the functional ports in shift
 [[timing.port]]
