@@ -68,7 +68,8 @@
       "+test=regport",
       "+test=resets",
       "+test=review",
-      "+test=regreset"
+      "+test=regreset",
+      "+test=powerup"
     ]
   },
   "spec": "doc/specification.rst",

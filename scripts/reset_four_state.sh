@@ -50,14 +50,24 @@ iverilog -g2012 -o "$out/reset_four_state.vvp" -s reset_four_state_tb tb/reset_f
   || { tail -n 20 "$out/compile.log"; finish "reset-four-state: Icarus failed to compile, see $out/compile.log"; }
 echo "reset-four-state: compiled in $(seconds "$start") s"
 
-echo "reset-four-state: simulating"
-start=$(date +%s.%N)
-vvp -n "$out/reset_four_state.vvp" ${RESET_CASE:+"+case=$RESET_CASE"} 2>&1 | grep -v -e '^VCD' -e '\$finish called' \
-  | tee "$out/simulation.log"
-echo "reset-four-state: simulated in $(seconds "$start") s, log in $out/simulation.log"
+# Simulate both reset orders: both pins low from time 0, and rst_n falling first and rising first.
+failed=0
+for order in together core_first; do
+  log=$out/simulation_$order.log
+  echo "reset-four-state: simulating, reset order $order"
+  start=$(date +%s.%N)
+  vvp -n "$out/reset_four_state.vvp" "+order=$order" ${RESET_CASE:+"+case=$RESET_CASE"} 2>&1 \
+    | grep -v -e '^VCD' -e '\$finish called' | tee "$log"
+  echo "reset-four-state: simulated in $(seconds "$start") s, log in $log"
 
-# pass only on the bench's own last line
-if [ "$(tail -n 1 "$out/simulation.log")" != "RESET FOUR-STATE PASS" ]; then
+  # pass only on the bench's own last line
+  if [ "$(tail -n 1 "$log")" != "RESET FOUR-STATE PASS" ]; then
+    echo "reset-four-state: reset order $order failed"
+    failed=$((failed + 1))
+  fi
+done
+
+if [ $failed -ne 0 ]; then
   echo "RESET FOUR-STATE FAIL"
   exit 1
 fi

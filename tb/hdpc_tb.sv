@@ -17,6 +17,9 @@ module hdpc_tb;
   localparam int CORE_RESET_CYCLES = 8;
   localparam real DRIVE_FRACTION = 0.2;
   localparam int REG_RESET_CYCLES = 4;
+  localparam real POWER_UP_FALL = 0.24;
+  localparam real POWER_UP_DELAY_NS = 5.81;
+  localparam int POWER_UP_QUIET_CYCLES = 200;
   localparam string CASE_DIR = "tests/cases";
 
   // register map
@@ -547,6 +550,31 @@ module hdpc_tb;
 
   task automatic wait_core_idle_after_reset();
     while (!rst_n || core_high < 4) @(posedge clk);
+  endtask
+
+  // Raise both pins at time 0, before any clock edge, and pulse both resets from the power-on state at their
+  // minimum lengths, rst_n falling first and rising first.
+  task automatic power_up_resets();
+    real delay;
+    rst_n = 1'b1;
+    rst_reg_n = 1'b1;
+    if (!$value$plusargs("reg_reset_delay_ns=%f", delay)) delay = POWER_UP_DELAY_NS;
+    $display("%t power-up: rst_n falls at %0.2f ns, rst_reg_n %0.2f ns later", $realtime, POWER_UP_FALL * clk_period,
+             delay);
+    fork
+      begin
+        #(POWER_UP_FALL * clk_period);
+        rst_n = 1'b0;
+        #(CORE_RESET_CYCLES * clk_period);
+        rst_n = 1'b1;
+      end
+      begin
+        #(POWER_UP_FALL * clk_period + delay);
+        rst_reg_n = 1'b0;
+        #(REG_RESET_CYCLES * reg_period);
+        rst_reg_n = 1'b1;
+      end
+    join
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1786,12 +1814,53 @@ module hdpc_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // test: power-up with rst_n falling first
+
+  task automatic test_powerup();
+    logic [31:0] status;
+    int busy_samples = 0;
+
+    // ports quiet once both resets have ended
+    check(core_reset_seen && reg_reset_seen, "power-up resets not seen by the monitors");
+    repeat (3) @(posedge clk_reg);
+    for (int n = 0; n < POWER_UP_QUIET_CYCLES; n++) begin
+      @(posedge clk);
+      if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) busy_samples++;
+    end
+    check(busy_samples == 0, $sformatf("power-up: s_axis_tready or m_axis_tvalid high in %0d of %0d cycles, no START",
+                                       busy_samples, POWER_UP_QUIET_CYCLES));
+
+    // registers after the resets
+    expect_register(ADDR_STATUS, 32'h0, "STATUS after power-up");
+    expect_register(ADDR_DIMS, DIMS_RESET, "DIMS after power-up");
+    expect_register(ADDR_CYCLES, 32'h0, "CYCLES after power-up");
+    expect_register(ADDR_ID, ID_VALUE, "ID after power-up");
+    $display("%t power-up: ports quiet for %0d cycles, STATUS, DIMS and CYCLES at reset", $realtime,
+             POWER_UP_QUIET_CYCLES);
+
+    // the first START is taken
+    reset_block(2, 6, 1);
+    reg_write(ADDR_DIMS, dims_word(block_rows, block_cols));
+    arm_block();
+    reg_write(ADDR_CTRL, 32'h1);
+    reg_read(ADDR_STATUS, status);
+    check(status[BUSY] && !status[DONE] && status[17:16] == PHASE_LOAD && in_taken == 0,
+          $sformatf("power-up: first START not taken: %s, %0d beats taken", status_text(status), in_taken));
+    send_block_within("powerup first block");
+    finish_block("powerup first block", 1'b0, 1'b0);
+
+    // and the next one
+    reset_block(2, 6, 1);
+    start_and_finish("powerup second block");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // test dispatch, one process a test so that each compiles on its own
 
   initial begin
     wait (tests_go);
     case (test_name)
-      "workload", "cases", "small", "stalls", "regport", "resets", "review", "regreset": ;
+      "workload", "cases", "small", "stalls", "regport", "resets", "review", "regreset", "powerup": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         tests_done = 1'b1;
@@ -1859,6 +1928,14 @@ module hdpc_tb;
     wait (tests_go);
     if (test_name == "regreset") begin
       test_regreset();
+      tests_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "powerup") begin
+      test_powerup();
       tests_done = 1'b1;
     end
   end
@@ -1945,6 +2022,7 @@ module hdpc_tb;
       "resets": seed = 6;
       "review": seed = 7;
       "regreset": seed = 9;
+      "powerup": seed = 10;
       default: seed = 8;
     endcase
     void'($value$plusargs("seed=%d", seed));
@@ -1967,12 +2045,16 @@ module hdpc_tb;
     join_none
 
     // reset both domains
-    repeat (4) @(posedge clk_reg);
-    #(reg_period * 0.37);
-    rst_reg_n = 1'b1;
-    repeat (20) @(posedge clk);
-    #(clk_period * 0.4);
-    rst_n = 1'b1;
+    if (test_name == "powerup") begin
+      power_up_resets();
+    end else begin
+      repeat (4) @(posedge clk_reg);
+      #(reg_period * 0.37);
+      rst_reg_n = 1'b1;
+      repeat (20) @(posedge clk);
+      #(clk_period * 0.4);
+      rst_n = 1'b1;
+    end
     repeat (8) @(posedge clk);
 
     tests_go = 1'b1;

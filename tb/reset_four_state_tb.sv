@@ -10,6 +10,8 @@ module reset_four_state_tb;
   localparam real DRIVE_FRACTION = 0.2;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int REG_RESET_CYCLES = 4;
+  localparam real CORE_FIRST_FALL = 0.24;
+  localparam real REG_FIRST_FALL = 6.05;
   localparam int ROW_BEATS = 20;
   localparam int SYMBOL_BEATS = 16;
   localparam int BEAT_OCTETS = 32;
@@ -92,6 +94,7 @@ module reset_four_state_tb;
   // case image; bit 8 marks octets the file did not supply
   logic [8:0] image [0:CASE_OCTETS-1];
   string case_name;
+  string reset_order;
   int rows;
   int cols;
 
@@ -239,6 +242,31 @@ module reset_four_state_tb;
     $display("%t rst_reg_n released after %0d clk_reg cycles", $realtime, REG_RESET_CYCLES);
   endtask
 
+  // Hold both pins high from time 0, then pulse rst_n and a few ns later rst_reg_n, each at its minimum length,
+  // so that rst_n rises first and the core leaves reset while the register port is still in it.
+  task automatic pulse_core_reset_first();
+    fork
+      begin
+        #(CORE_FIRST_FALL);
+        rst_n = 1'b0;
+        $display("%t rst_n falls", $realtime);
+        #(CORE_RESET_CYCLES * CLK_PERIOD);
+        rst_n = 1'b1;
+        core_watch = 1'b1;
+        $display("%t rst_n released after %0d clk cycles", $realtime, CORE_RESET_CYCLES);
+      end
+      begin
+        #(REG_FIRST_FALL);
+        rst_reg_n = 1'b0;
+        $display("%t rst_reg_n falls", $realtime);
+        #(REG_RESET_CYCLES * REG_PERIOD);
+        rst_reg_n = 1'b1;
+        reg_watch = 1'b1;
+        $display("%t rst_reg_n released after %0d clk_reg cycles", $realtime, REG_RESET_CYCLES);
+      end
+    join
+  endtask
+
   task automatic pulse_core_reset();
     @(posedge clk);
     #(CLK_PERIOD * 0.4);
@@ -371,10 +399,12 @@ module reset_four_state_tb;
     logic [31:0] unused;
     $timeformat(-9, 1, " ns", 12);
     if (!$value$plusargs("case=%s", case_name)) case_name = "review_2x2";
+    if (!$value$plusargs("order=%s", reset_order)) reset_order = "together";
+    $display("%t reset order %s", $realtime, reset_order);
 
-    // inputs known, both resets low, clocks running
-    rst_n = 1'b0;
-    rst_reg_n = 1'b0;
+    // inputs known, clocks running; both resets low unless rst_n leads
+    rst_n = reset_order == "core_first";
+    rst_reg_n = reset_order == "core_first";
     s_axis_tdata = '0;
     s_axis_tvalid = 1'b0;
     s_axis_tlast = 1'b0;
@@ -389,14 +419,24 @@ module reset_four_state_tb;
     // known value anyway and hide the missing reset.
     m_axis_tready = 1'b0;
 
-    test_clock_gate();
-    read_case();
-
     // both resets at their minimum lengths
-    fork
-      release_core_reset();
-      release_register_reset();
-    join
+    if (reset_order == "core_first") begin
+      fork
+        begin
+          test_clock_gate();
+          read_case();
+        end
+        pulse_core_reset_first();
+      join
+    end else begin
+      check(reset_order == "together", $sformatf("unknown reset order %s", reset_order));
+      test_clock_gate();
+      read_case();
+      fork
+        release_core_reset();
+        release_register_reset();
+      join
+    end
     repeat (50) @(posedge clk);
     $display("%t both resets released: %0d clk and %0d clk_reg samples, %0d unknown", $realtime, core_samples,
              reg_samples, unknown_samples);

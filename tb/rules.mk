@@ -11,7 +11,7 @@ TB_FLAGS = --binary --timing -j 4 -Wno-fatal --top-module hdpc_tb --timescale 1n
 
 # Runs are named as the sign-off names them: plusargs without the plus, joined by commas.
 TB_RUNS ?= test=workload test=cases test=small,seed=1 test=small,seed=2 test=stalls test=regport test=resets \
-	test=review test=regreset
+	test=review test=regreset test=powerup
 TB40_RUNS ?= test=workload test=cases
 
 # Start every run from random register contents, with a fixed seed so that runs repeat.
@@ -66,3 +66,50 @@ reset-four-state:
 	RESET_DIR=$(RESET_DIR) scripts/reset_four_state.sh
 
 .PHONY: reset-four-state
+
+# power-up runs, with a power-on state deposited in the register port before both resets
+POWERUP_BENCH = tb/hdpc_tb_pkg.sv tb/powerup_tb.sv
+POWERUP_FLAGS = --binary --timing -j 4 -Wno-fatal --top-module powerup_tb --timescale 1ns/1ps \
+	--x-assign unique --x-initial unique
+POWERUP_RUNS ?= seed=1 seed=2 seed=3,reg_phase_ns=1.1 seed=4,reg_phase_ns=2.85
+
+build/powerup/Vpowerup_tb: $(TB_RTL) $(TB_MODELS) $(POWERUP_BENCH) tb/rules.mk
+	@mkdir -p build/powerup
+	@echo "building the power-up bench in build/powerup"
+	$(VERILATOR) $(POWERUP_FLAGS) --Mdir build/powerup -o Vpowerup_tb $(TB_RTL) $(TB_MODELS) $(POWERUP_BENCH) \
+		> build/powerup/build.log 2>&1 || (tail -n 30 build/powerup/build.log; exit 1)
+
+build/powerup40/Vpowerup_tb: $(TB_RTL) $(TB_MODELS) $(POWERUP_BENCH) tb/rules.mk
+	@mkdir -p build/powerup40
+	@echo "building the power-up bench with MUL_OCTETS = 40 in build/powerup40"
+	$(VERILATOR) $(POWERUP_FLAGS) -DHDPC_MUL_OCTETS=40 --Mdir build/powerup40 -o Vpowerup_tb $(TB_RTL) $(TB_MODELS) \
+		$(POWERUP_BENCH) > build/powerup40/build.log 2>&1 || (tail -n 30 build/powerup40/build.log; exit 1)
+
+# Run every power-up run on both builds, each from the simulator's random power-on state of its own seed, and print
+# its time, verdict and summary. A run fails unless it exits cleanly with POWER-UP PASS.
+powerup: build/powerup/Vpowerup_tb build/powerup40/Vpowerup_tb
+	@failed=0; \
+	for build in build/powerup build/powerup40; do \
+		echo "power-up runs in $$build"; \
+		for run in $(POWERUP_RUNS); do \
+			log=$$build/$$run.log; \
+			seed=$$(echo "$$run" | sed -n 's/.*seed=\([0-9]*\).*/\1/p'); \
+			start=$$(date +%s.%N); \
+			timeout 300 ./$$build/Vpowerup_tb $$(echo "+$$run" | sed 's/,/ +/g') +verilator+rand+reset+2 \
+				+verilator+seed+$${seed:-1} > $$log 2>&1; \
+			status=$$?; \
+			seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+			verdict=$$(grep -E '^POWER-UP (PASS|FAIL)$$' $$log | tail -n 1); \
+			summary=$$(grep -E ' power-ups run, ' $$log | tail -n 1 | sed 's/^ *[0-9.]* ns //'); \
+			printf '%-26s %6.1f s  %s: %s\n' "$$run" "$$seconds" "$${verdict:-no verdict}" "$${summary:-no summary}"; \
+			if [ $$status -ne 0 ] || [ "$$verdict" != "POWER-UP PASS" ]; then \
+				failed=$$((failed + 1)); \
+				grep -m 5 -e ' ERROR ' -e '%Error' $$log; \
+			fi; \
+		done; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "$$failed runs failed (logs in build/powerup and build/powerup40)"; \
+		echo "POWER-UP FAIL"; exit 1; fi; \
+	echo "POWER-UP PASS"
+
+.PHONY: powerup
