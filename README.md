@@ -244,8 +244,9 @@ Closed at this commit:
 - The reference model and fifteen generated cases (model/, tests/cases/); `python3 model/test_model.py` passes.
 - The full RTL at `MUL_OCTETS` = 80, which the first synthesis chose over 40 (26,775 against 18,627 cells, with
   24,000 planned). The RTL also runs at 40.
-- The self-checking testbench with nine runs, and the four-state reset simulation in Icarus
-  (`make reset-four-state`).
+- The self-checking testbench with ten runs, a power-up bench of its own that sets the register side's power-on
+  state and releases `rst_n` first (`make powerup`, 192 power-ups a run, at both sizes), and the four-state reset
+  simulation in Icarus in two reset orders (`make reset-four-state`).
 - The one rebudget of the partition's port budgets from flat timing with extracted parasitics at both levels
   (runs/rebudget.rst), and the partition closed again on it (slice_signoff_6, SIGNOFF PASS).
 - The top closed again on the new partition: routed to GDS through both ECO stages, SIGNOFF PASS in top_signoff_7,
@@ -282,7 +283,8 @@ Open:
 - A shorter clock trunk up the spine was tried at the tree stage (runs/hdpc_top_trunk.rst). It cut insertion by
   70 ps but hold cells by only 3%, and it was not taken into the flow.
 - In shift mode OpenSTA passes no clock through a clock gate whose test enable is held at 1, so the flat shift runs
-  time only the registers outside gated branches (2,688 of the partition's 3,019 registers have no clock there).
+  time only the registers outside gated branches (331 of the partition's 3,019; the 2,688 gated ones have no clock
+  there).
   The sign-off times every register at each level.
 - On the fifth rebuild the partition's FF view asked 20.7 ps less hold at `u_slice_1/ld_row[3]` than the partition
   itself does with the 35 ps clock edge that the top delivers (5.6 ps from the edge, which the views took as ideal,
@@ -326,7 +328,7 @@ The test command, which CI runs through `.ci/run`, is:
     make -j3 --output-sync=target test
 
 Its three jobs run the partition's flow beside the bench and the sign-off's function checks; each target's output
-is printed whole when it ends. It runs the model's self-test, the bench at both sizes, the four-state reset simulation, the partition's flow
+is printed whole when it ends. It runs the model's self-test, the bench at both sizes, the power-up bench, the four-state reset simulation, the partition's flow
 through global placement with its checks, `signoff run --only lock,design,bench,mutants,coverage` at both levels,
 `signoff run --early` at both levels (the top's on the partition's trial views), and the floorplan, scan and
 budget check. `make hdpc_slice-handoff` takes the partition through its two ECO passes to GDS, SPEF and hand-off views
