@@ -113,3 +113,42 @@ powerup: build/powerup/Vpowerup_tb build/powerup40/Vpowerup_tb
 	echo "POWER-UP PASS"
 
 .PHONY: powerup
+
+# reset windows and register latency, with both clocks set per run
+RESET_WINDOWS_BENCH = tb/hdpc_tb_pkg.sv tb/reset_windows_tb.sv
+RESET_WINDOWS_FLAGS = --binary --timing -j 4 -Wno-fatal --top-module reset_windows_tb --timescale 1ns/1ps \
+	--x-assign unique --x-initial unique
+RESET_WINDOWS_RUNS ?= test=latency,clk_ns=1.0 test=latency,clk_ns=10 test=latency,clk_ns=25 test=latency,clk_ns=40 \
+	test=reg_reset,clk_ns=1.0 test=reg_reset,clk_ns=10 test=reg_reset,clk_ns=25 test=reg_reset,clk_ns=40 \
+	test=reg_reset,clk_ns=40,reg_reset_ns=16 test=core_reset,clk_ns=1.0
+
+build/reset_windows/Vreset_windows_tb: $(TB_RTL) $(TB_MODELS) $(RESET_WINDOWS_BENCH) tb/rules.mk
+	@mkdir -p build/reset_windows
+	@echo "building the reset window bench in build/reset_windows"
+	$(VERILATOR) $(RESET_WINDOWS_FLAGS) --Mdir build/reset_windows -o Vreset_windows_tb $(TB_RTL) $(TB_MODELS) \
+		$(RESET_WINDOWS_BENCH) > build/reset_windows/build.log 2>&1 || (tail -n 30 build/reset_windows/build.log; exit 1)
+
+# Run every reset window run from a random power-on state and print its time, verdict and summary. A run fails
+# unless it exits cleanly with RESET WINDOWS PASS.
+reset-windows: build/reset_windows/Vreset_windows_tb
+	@failed=0; \
+	for run in $(RESET_WINDOWS_RUNS); do \
+		log=build/reset_windows/$$run.log; \
+		start=$$(date +%s.%N); \
+		timeout 300 ./build/reset_windows/Vreset_windows_tb $$(echo "+$$run" | sed 's/,/ +/g') \
+			+verilator+rand+reset+2 +verilator+seed+5 > $$log 2>&1; \
+		status=$$?; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		verdict=$$(grep -E '^RESET WINDOWS (PASS|FAIL)$$' $$log | tail -n 1); \
+		summary=$$(grep -E ' summary: ' $$log | tail -n 1 | sed 's/^.* summary: //'); \
+		printf '%-44s %6.1f s  %s\n    %s\n' "$$run" "$$seconds" "$${verdict:-no verdict}" "$${summary:-no summary}"; \
+		if [ $$status -ne 0 ] || [ "$$verdict" != "RESET WINDOWS PASS" ]; then \
+			failed=$$((failed + 1)); \
+			grep -m 5 -e ' ERROR ' -e '%Error' $$log; \
+		fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "$$failed runs failed (logs in build/reset_windows)"; \
+		echo "RESET WINDOWS FAIL"; exit 1; fi; \
+	echo "RESET WINDOWS PASS"
+
+.PHONY: reset-windows
