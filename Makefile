@@ -21,7 +21,7 @@ include scripts/cell_count.mk
 include scripts/pictures.mk
 
 # the test command of the README, which CI runs
-test: model-test sim sim40 powerup reset-four-state signoff-function hdpc_slice-ci floorplan-check signoff-early
+test: model-test sim sim40 powerup reset-windows reset-four-state signoff-function hdpc_slice-ci floorplan-check signoff-early
 	@echo "make test: all checks passed"
 
 # check the reference model and that the committed cases are its output

@@ -116,7 +116,9 @@ The partition pins are routed inside the top. They are listed here because the p
 the hand-off set carries, budgets them after the one rebudget from flat timing. Loop pins, the clock, the reset and ``slice_id`` sit at mid-height of the spine edge, the load and unload
 pins spread over the whole edge, and scan sits at the ends (``scan_in`` at the south end, ``scan_out`` at the north
 end). The budgets are the maxima of the Murun-HDPC specification, section Partition budgets. Every minimum is 0
-except ``cmd`` and ``mul`` at 50 ps, and ``scan_out`` at 30 ps in shift.
+except ``cmd`` and ``mul`` at 50 ps, and ``scan_out`` at 30 ps in shift. The legs of this top at FF go below these
+minima by up to 45.5 ps (``ul`` outputs, flat_after_2). The hold checks of the partition's views at its pins are
+binding, and a top repairs hold against them.
 
 .. figure-source: build/hdpc_slice/handoff/hdpc_slice.lef (layer)
 .. figure-source: constraints/hdpc_slice.func.sdc (func budget)
@@ -193,7 +195,8 @@ Resets
 ======
 
 Both reset pins are active low and asynchronous at the pin. Each enters a two-flop synchroniser
-(``hdpc_reset_sync``) in its own clock domain, and both its assertion and its release pass the two flops, because no
+(``hdpc_reset_sync``) in its own clock domain, and ``rst_reg_n`` a second one in ``clk`` for the core's side of the
+register crossing. Both its assertion and its release pass the two flops, because no
 scan flop of the kit has an asynchronous reset. Every internal reset is therefore synchronous, and it takes effect
 only while its clock runs. The paths from the reset pins are bounded to 1.0 ns and have no hold check. You need no
 synchroniser of your own, and the two resets may rise in either order.
@@ -201,12 +204,13 @@ synchroniser of your own, and the two resets may rise in either order.
 .. figure-source: constraints/hdpc_top.func.sdc (pin bound)
 .. figure-source: constraints/hdpc_slice.func.sdc (partition rst_n budget, moves with the rebudget)
 
-=============  ===========  =================  ==========================================================  =================
-pin            clock        synchroniser       distribution                                                minimum low time
-=============  ===========  =================  ==========================================================  =================
-``rst_n``      ``clk``      ``u_core_reset``   one register for the spine and one per pair, 350 ps budget  8 ``clk`` cycles
-``rst_reg_n``  ``clk_reg``  ``u_reg_reset``    register port directly                                      4 ``clk_reg`` cycles
-=============  ===========  =================  ==========================================================  =================
+=============  ===========  ======================  ==========================================================  ==================================
+pin            clock        synchroniser            distribution                                                minimum low time
+=============  ===========  ======================  ==========================================================  ==================================
+``rst_n``      ``clk``      ``u_core_reset``        one register for the spine and one per pair, 350 ps budget  8 ``clk`` cycles
+``rst_reg_n``  ``clk_reg``  ``u_reg_reset``         register port directly                                      4 ``clk_reg`` and 10 ``clk`` cycles
+``rst_reg_n``  ``clk``      ``u_reg_reset_core``    one register for the core's side of the register crossing   (as above)
+=============  ===========  ======================  ==========================================================  ==================================
 
 The internal core reset follows the pin by 3 ``clk`` cycles and the register port's by 2 ``clk_reg`` cycles. The four
 pair copies of the core reset are kept as separate flops through synthesis, so that each wire stays local to its
@@ -426,8 +430,8 @@ Other weaknesses that you should know:
 * Figures at the top rest on the partition's views. Flat timing with both netlists and their parasitics stands
   beside them, but it is the project's own check, not the sign-off's.
 * In the shift mode, OpenSTA passes no clock through a clock gate whose test enable is held at 1, so the flat shift
-  runs time only the registers outside gated branches, 2,688 of each partition's 3,019. The sign-off times the gated
-  ones as well.
+  runs time only the registers outside gated branches, 331 of each partition's 3,019, and leave the 2,688 gated ones
+  without a clock. The sign-off times the gated ones as well.
 * The partition's timing margins are thin: setup +4.0 ps at SS and hold +0.4 ps at FF in release_slice_3_signoff,
   both on paths to the symbol SRAMs, whose views are typical only.
 * The slew limit is met with little to spare at the top: the worst pin read 319.6 ps, 315.1 ps and 314.4 ps against

@@ -5,7 +5,8 @@ Murun-HDPC interface
 ``hdpc_top`` has two clock domains. The load and unload streams run on ``clk`` at 1.0 GHz, and the register port runs
 on ``clk_reg`` at 250 MHz, asynchronous to ``clk``. You set the block's dimensions and start it through the register
 port, send the block on ``s_axis``, and receive the solved symbols on ``m_axis``. What the engine does with the block
-is given in the Murun-HDPC specification, section Operation.
+is given in the Murun-HDPC specification, section Operation. Both clocks may run below their rated frequencies, in
+any ratio. ``clk_reg`` may stop while no register request is pending.
 
 Ports
 =====
@@ -197,10 +198,10 @@ allowed. The engine serves one transfer at a time in the order presented and nev
 pending request.
 
 The latency varies. An access served in ``clk_reg`` alone (ID, DIMS, CTRL without START, a START refused for illegal
-dimensions, an unlisted address) is acknowledged two cycles after the request is first sampled. A START, STATUS or
-CYCLES access waits for the core through the crossing and back, which takes about six ``clk_reg`` cycles with
-``clk`` at 1.0 GHz and ``clk_reg`` at 250 MHz, more with a slower ``clk``, and waits indefinitely while the core is in
-reset. The testbench saw a START acknowledged in six cycles at every phase of ``clk``.
+dimensions, a write to STATUS or CYCLES, an unlisted address) is acknowledged two cycles after the request is first
+sampled. A START, STATUS or CYCLES access waits for the core through the crossing and back. It is acknowledged 5 or 6
+cycles after the request is first sampled with ``clk`` at 1.0 GHz and ``clk_reg`` at 250 MHz, and at most 5
+``clk_reg`` cycles and 10 ``clk`` cycles after it at any clocks. While the core is in reset it waits (see Resets).
 
 Addresses are byte addresses and must match a listed offset exactly. An unlisted address reads 0, ignores writes and
 is acknowledged like a local access. Writes to a read-only register are ignored and acknowledged.
@@ -361,11 +362,11 @@ because a block was already in progress.
      - reads 0
 
 The core clears RANK_DEFICIENT, RANK_COLUMN and LOAD_ERROR when it takes START and sets DONE when the block ends,
-either after the last unload beat is taken or when it stops rank deficient. LOAD_ERROR is set during the load as soon
-as a wrong ``s_axis_tlast`` is seen, and these three fields describe the block once DONE is set. RANK_COLUMN is 0
-when column 0 has no nonzero entry, and ``k+1`` when step ``k`` finds no pivot for column ``k+1``. PHASE 1 covers the
-drain after the last load beat, and PHASE 2 covers the wait for the last write-back. These fields are reset by
-``rst_n``.
+either after the last unload beat is taken or when it stops rank deficient. LOAD_ERROR is set during the load one
+``clk`` cycle after a beat with the wrong ``s_axis_tlast`` is taken, and these three fields describe the block once
+DONE is set. RANK_COLUMN is 0 when column 0 has no nonzero entry, and ``k+1`` when step ``k`` finds no pivot for
+column ``k+1``. PHASE 1 covers the drain after the last load beat, and PHASE 2 covers the wait for the last
+write-back. These fields are reset by ``rst_n``.
 
 DIMS_ERROR belongs to the ``clk_reg`` domain. It is set by a START write while DIMS is illegal and cleared by the next
 START write with legal DIMS, whether the core takes that START or ignores it, and by ``rst_reg_n``.
@@ -386,7 +387,8 @@ START write with legal DIMS, whether the core takes that START or ignores it, an
      - ``clk`` cycles of the solve, from the end of the load to the start of the unload or to the stop
 
 CYCLES is cleared when the core takes START, counts during the solve of the current block and then holds until the
-next START. It is reset by ``rst_n``.
+next START. It counts one a ``clk`` cycle from the second cycle after the last load beat until PHASE goes to 3 or the
+block stops, so the drain counts, and a block that stops at column 0 reads 17. It is reset by ``rst_n``.
 
 Every STATUS or CYCLES read fetches a new snapshot from the core. The snapshot is taken after the read's request
 reaches the core, and therefore after any START acknowledged earlier. All core fields of one snapshot come from the
@@ -402,17 +404,18 @@ Register write to DIMS
 
 Register read of STATUS
   You raise ``reg_req`` with ``reg_we`` = 0 and ``reg_addr`` = 0x00C in cycle ``n``. The request crosses to the core,
-  the core answers with a snapshot, and ``reg_ack`` rises about six cycles later with the snapshot on
-  ``reg_rdata`` for that one cycle.
+  the core answers with a snapshot, and ``reg_ack`` rises with the latency given under Protocol, with the snapshot
+  on ``reg_rdata`` for that one cycle.
 
 One block
-  You write DIMS and then write 1 to CTRL. The core takes START, sets BUSY and PHASE 1, and ``s_axis_tready`` rises a
-  few ``clk`` cycles later. The CTRL write is acknowledged about six ``clk_reg`` cycles after it was presented.
-  You send 20R beats. ``s_axis_tready`` falls after the last beat, and PHASE goes to 2 after the drain. About R+1
-  ``clk`` cycles a step later, C steps in all, PHASE goes to 3 and the first ``m_axis`` beat is offered. The engine
-  offers 16C beats, one a cycle while ``m_axis_tready`` is high. Two cycles after the last beat is taken, BUSY
-  falls and DONE rises. For a 128 by 128 block the load takes about 2,560 cycles, the solve about 16,500 and the
-  unload about 2,048.
+  You write DIMS and then write 1 to CTRL. The core takes START and sets BUSY and PHASE 1. If the core starts the
+  block, ``s_axis_tready`` rises before the START is acknowledged, and the CTRL write is acknowledged with the latency
+  given under Protocol. You send 20R beats. ``s_axis_tready`` falls after the last beat, and 18 ``clk`` cycles
+  after the last beat is taken PHASE goes to 2. About R+1 ``clk`` cycles a step later, C steps in all, PHASE goes to
+  3, and the first ``m_axis`` beat is offered at most 9 ``clk`` cycles later. The engine offers 16C beats, one a
+  cycle while ``m_axis_tready`` stays high. After a cycle with ``m_axis_tready`` low, at most one cycle can pass
+  without a beat. Two cycles after the last beat is taken, BUSY falls and DONE rises. For a 128 by 128 block the
+  load takes about 2,560 cycles, the solve about 16,500 and the unload about 2,048.
 
 Rank-deficient block
   As above until the step that finds no pivot, or until the end of the load when column 0 is all zero. BUSY then falls
@@ -443,7 +446,8 @@ Requests that meet
    * - C greater than R
      - Legal. The block always ends rank deficient, with RANK_COLUMN at most R.
    * - Register access while ``rst_reg_n`` is low
-     - Never acknowledged. A request still held when the internal reset ends is served then as a new request.
+     - Not acknowledged once the internal reset has started (see Resets). A request still held when the internal
+       reset ends is served then as a new request.
    * - START in flight when ``rst_reg_n`` is asserted
      - The core may or may not take it, and the order is free. If it does, it copies complete dimensions, because the
        payload it reads is not cleared by ``rst_reg_n``. Read STATUS after the reset to see whether a block started.
@@ -451,7 +455,8 @@ Requests that meet
    * - Register access while only ``rst_n`` is low
      - ID, DIMS, a CTRL write without START, a START with illegal DIMS and unlisted addresses complete normally.
        START, STATUS and CYCLES stall until the core leaves reset and then complete, and the START is taken because
-       the core is idle after reset.
+       the core is idle after reset. An access that the core answered just before its reset can still complete in
+       the reset's first cycles (see Resets).
    * - STATUS or CYCLES read while the status changes
      - The snapshot shows the core either before or after the change, and the order is free. Its fields always come
        from one ``clk`` cycle, and it is never older than a START acknowledged before the read was presented.
@@ -475,10 +480,14 @@ Resets
 ======
 
 Both reset pins are active low and asynchronous. Each is synchronised in its own clock domain and then acts as a
-synchronous reset. The internal reset takes effect 2 ``clk_reg`` cycles (``rst_reg_n``) or 3 ``clk`` cycles (``rst_n``, which
-passes one more register on its way to the spine and the pairs) after the pin falls, so a transfer that completes in
-those cycles stands. It ends the same number of cycles after the pin rises. No port accepts a transfer while the logic behind it is in reset (``s_axis_tready`` low,
-``m_axis_tvalid`` low, no ``reg_ack``), so the first access after a reset simply waits on its handshake.
+synchronous reset, and ``rst_reg_n`` is synchronised in ``clk`` as well, where it resets the core's side of the
+register crossing. Each internal reset starts and ends at the third ``clk`` edge (``rst_n``, and ``rst_reg_n`` in the
+core) or the second ``clk_reg`` edge (``rst_reg_n``) after its pin changes, so a transfer acknowledged up to that edge
+stands. A START, STATUS or CYCLES access is answered by the core, so it can still be acknowledged up to 4 ``clk``
+cycles and 3 ``clk_reg`` cycles after ``rst_n`` falls. The core served it before the reset, and a START acknowledged
+then belongs to the block that the reset abandons. Apart from that, no port accepts a transfer while the logic behind
+it is in reset (``s_axis_tready`` low, ``m_axis_tvalid`` low, no ``reg_ack``), so the first access after a reset
+simply waits on its handshake.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -491,17 +500,21 @@ those cycles stands. It ends the same number of cycles after the pin rises. No p
      - 8 ``clk`` cycles
      - Any block is abandoned and the core returns to idle (BUSY, DONE, the flags, CYCLES and PHASE 0).
        ``s_axis_tready`` and ``m_axis_tvalid`` go low, and a partly sent symbol is cut off without its
-       ``m_axis_tlast``. The register side is untouched, so DIMS and DIMS_ERROR keep their values. A START, STATUS or
-       CYCLES access pending across the reset completes after it, and the START is taken.
+       ``m_axis_tlast``. The register side is untouched, so DIMS and DIMS_ERROR keep their values. Any other START,
+       STATUS or CYCLES access pending across the reset completes after it, and the START is taken. After a reset
+       that met a START in flight, read STATUS to see whether a block runs.
    * - ``rst_reg_n`` alone
-     - 4 ``clk_reg`` cycles
+     - 4 ``clk_reg`` cycles and 10 ``clk`` cycles
      - DIMS returns to 0x0000_8080 and DIMS_ERROR clears. A pending register transfer is dropped without an
        acknowledge, and you must present it again after the reset. A block in progress continues and completes
        correctly, and the streams are not affected.
    * - both
      - each its own length
-     - Everything returns to idle. The two may rise in either order. A START presented while the core is still in
-       reset waits for it.
+     - Everything returns to idle, and a pending register transfer is dropped as with ``rst_reg_n`` alone. The two
+       may rise in either order. A START presented while the core is still in reset waits for it. At power-on assert
+       both resets so that they overlap, with ``rst_n`` falling at least 4 ``clk`` cycles before ``rst_reg_n``
+       rises. ``rst_n`` alone leaves the register side as it is, and a request held there since power-on can reach
+       the core.
 
 A pulse shorter than the minimum length may be missed.
 
@@ -509,6 +522,7 @@ Scan
 ====
 
 In shift mode both clock ports carry the 100 MHz scan clock and ``scan_en`` is 1. In func mode ``scan_en`` must be 0.
+Shifting leaves every flop with scan data, so assert both resets after shift mode and before func operation.
 
 .. list-table:: Scan chains
    :header-rows: 1

@@ -102,8 +102,8 @@ The sequencer captures each report at the spine and matches it to its operation 
 rows that are already pivots, using its 128-bit used mask, and takes the first that remains. Because the detector
 reports rows in issue order, the first remaining report is the first unused row in the order of step ``k``. Step
 ``k+1`` starts as soon as step ``k`` has issued all its rows and its candidate is known. The last step, C-1, looks for
-no candidate. After the load the sequencer waits a fixed drain time for the last column-0 reports before it decides
-on ``p_0``.
+no candidate. After the load the sequencer waits a fixed drain of 17 cycles for the last column-0 reports before it
+decides on ``p_0``.
 
 Rank deficiency
 ---------------
@@ -330,7 +330,12 @@ write only when that acknowledge returns.
 
 Every STATUS or CYCLES read fetches a new snapshot through the same handshake, so a read never returns a status taken
 before a START that was acknowledged earlier. The core holds its acknowledge low while it is in reset, so such a read
-stalls until the core leaves reset, and so does a START.
+stalls until the core leaves reset, and so does a START, except for an access that the core answered just before its
+reset (Murun-HDPC interface, section Resets).
+
+The core's side of the crossing is reset by either reset. ``rst_reg_n`` reaches it through a synchroniser of its own
+in ``clk`` and the spine's reset register, so that it follows the pin as ``rst_n`` does. The core therefore never
+takes a request that the register side held from before its own reset, whichever reset is released first.
 
 Clocks, resets and modes
 ========================
@@ -358,7 +363,7 @@ Clocks, resets and modes
    * - ``rst_reg_n``
      - register port reset, active low
      -
-     - register file and its side of the crossing
+     - register file and both sides of the register crossing
 
 There are two modes. In ``func`` the clocks run as listed. In ``shift`` both clock ports carry the 100 MHz scan
 clock and ``scan_en`` is 1. The design is full scan. Every flip-flop is on a chain, and no chain mixes the two clock
@@ -368,12 +373,14 @@ kit's integrated gate (``hdpc_clock_gate``) and takes ``scan_en`` as its test en
 No scan flop of the kit has an asynchronous reset, so every reset is synchronous. Each reset pin is asynchronous,
 and both its assertion and its release pass two flops of its clock (``hdpc_reset_sync``). The core reset then passes
 one register in the spine and one more per pair on its way to the partitions. Control state is reset. Datapath
-registers are not, but their valid bits are. Each side of a crossing is reset only by its own domain's reset.
+registers are not, but their valid bits are. Each side of a crossing is reset by its own domain's reset, and the
+core's side of the register crossing by ``rst_reg_n`` as well (Register port crossing).
 
-``rst_n`` must be held low for at least 8 ``clk`` cycles and ``rst_reg_n`` for at least 4 ``clk_reg`` cycles. These
-lengths cover the synchroniser and the pair distribution with margin, and a shorter pulse may be missed. The internal
-reset ends 2 ``clk_reg`` cycles (register port) or 2 to 3 ``clk`` cycles (core) after the pin rises. What each reset
-does at the ports, alone and together, is given in the Murun-HDPC interface, section Resets.
+``rst_n`` must be held low for at least 8 ``clk`` cycles and ``rst_reg_n`` for at least 4 ``clk_reg`` cycles and 10
+``clk`` cycles. These lengths cover the synchronisers, the pair distribution and the register crossing's handshake
+with margin, and a shorter pulse may be missed. Each internal reset starts and ends at the third ``clk`` edge (core)
+or the second ``clk_reg`` edge (register port) after its pin changes. What each reset does at the ports, alone and
+together, is given in the Murun-HDPC interface, section Resets.
 
 Scan chains
 ===========
