@@ -13,10 +13,19 @@
 #  - setup repair by sizing, and hold repair with the margin, as in the first ECO, with a wider margin on the
 #    paths from the stream input ports.
 # Only new and resized cells move, and only the nets whose pins changed are routed again.
+#
+# The stage runs in two passes, the second on the first pass's extracted wires (TOP_PATH_ECO_PASS = 1 or 2). Each
+# pass times the nets that it routes again as they were before it: on the tenth clean rebuild the first pass
+# estimated +10.5 ps of setup and no slew over the limit, and its routed result read -0.9 ps at SS on the load
+# end test and 327.2 ps of slew behind one repair buffer.
 
 source flow/hdpc_top/setup.tcl
-set eco_source $build/7_eco
-set eco_out $build/8_eco
+set pass [expr {[info exists ::env(TOP_PATH_ECO_PASS)] ? $::env(TOP_PATH_ECO_PASS) : 1}]
+set eco_source $build/[dict get {1 7_eco 2 8_eco_1} $pass]
+set eco_out $build/[dict get {1 8_eco_1 2 8_eco} $pass]
+puts "second ECO, pass $pass: [file tail $eco_source] to [file tail $eco_out]"
+# cells that the second pass adds get names of their own
+set name_tag [expr {$pass == 1 ? "" : "pass2_"}]
 read_db $eco_source.odb
 foreach corner {slow fast} {
   read_spef -corner $corner $eco_source.spef
@@ -78,7 +87,7 @@ proc late_arrival {pin} {
   expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}
 }
 
-report_state "before the second ECO, extracted parasitics of the first"
+report_state "before the second ECO's pass $pass, extracted parasitics of [file tail $eco_source]"
 set missing [missing_paths $setup_margin]
 puts "endpoints under $setup_margin ps of setup: [llength $missing]"
 foreach miss [lrange $missing 0 19] {
@@ -166,7 +175,7 @@ proc split_resistive_nets {nets group_size} {
       set y [expr {$sum_y / [llength $group]}]
       insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name path_split_[incr count] -net_name path_split_net_$count
+        -buffer_name ${::name_tag}path_split_[incr count] -net_name ${::name_tag}path_split_net_$count
     }
   }
   return $count
@@ -360,7 +369,7 @@ proc split_slew_nets {group_size} {
       set pins [lmap load $loads { get_pins [[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName] }]
       insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name path_slew_[incr split] -net_name path_slew_net_$split
+        -buffer_name ${::name_tag}path_slew_[incr split] -net_name ${::name_tag}path_slew_net_$split
       puts "net [$net getName] from $driver: [llength $loads] loads behind a repeater halfway"
       continue
     }
@@ -377,7 +386,7 @@ proc split_slew_nets {group_size} {
       set y [expr {$sum_y / [llength $group]}]
       insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name path_slew_[incr split] -net_name path_slew_net_$split
+        -buffer_name ${::name_tag}path_slew_[incr split] -net_name ${::name_tag}path_slew_net_$split
     }
     puts "net [$net getName] from $driver: [llength $loads] loads in [llength $groups] groups"
   }
@@ -469,7 +478,7 @@ for {set round 0} {$round < 3} {incr round} {
     lassign [$pin getAvgXY] found x y
     insert_buffer -buffer_cell $port_skew_buffer -load_pins [list [get_pins $name/CLK]] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name port_skew_[incr port_skew_buffers] -net_name port_skew_net_$port_skew_buffers
+      -buffer_name ${name_tag}port_skew_[incr port_skew_buffers] -net_name ${name_tag}port_skew_net_$port_skew_buffers
     [[[$block findInst $name] findITerm CLK] getNet] setSigType CLOCK
     puts [format "  early: %s at %.1f ps, %.1f ps ahead; buffer port_skew_%d" $name $arrival [expr {$mean - $arrival}] \
       $port_skew_buffers]
@@ -477,12 +486,12 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "port skew buffers: $port_skew_buffers"
 
-pad_hold_endpoints $hold_margin path_hold
+pad_hold_endpoints $hold_margin ${name_tag}path_hold
 
 # The stream inputs keep more hold than the margin. On top_eco_4, flat timing across both levels read 9.9 ps less
 # hold on s_axis_tvalid into u_load_chain.row_count than the top alone (-0.7 against +9.2 ps at FF); the flat run
 # draws the reference register of the stream budgets from every register of the flat design.
-puts "stream inputs: [pad_hold_endpoints $stream_hold_margin stream_hold [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}]] delay cells"
+puts "stream inputs: [pad_hold_endpoints $stream_hold_margin ${name_tag}stream_hold [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}]] delay cells"
 
 # Move each hold cell that this ECO added to the centre of its loads. The resizer puts a hold cell part way along
 # the wire that it splits, and legalisation in the crowded spine can take it further: on the third clean rebuild

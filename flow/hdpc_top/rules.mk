@@ -65,7 +65,7 @@ TOP_ECO_INPUTS = $(TOP_BUILD)/6_final.spef flow/hdpc_top/eco.tcl flow/hdpc_top/s
 TOP_ECO_SPEF_INPUTS = $(TOP_BUILD)/7_eco.odb flow/hdpc_top/extract.tcl flow/hdpc_slice/via_resistance.tcl \
 	flow/hdpc_top/setup.tcl
 TOP_PATH_ECO_INPUTS = $(TOP_BUILD)/7_eco.spef flow/hdpc_top/eco_paths.tcl flow/hdpc_top/setup.tcl \
-	constraints/hdpc_top.func.sdc $(TOP_VIEW_FILES)
+	flow/hdpc_top/extract.tcl flow/hdpc_slice/via_resistance.tcl constraints/hdpc_top.func.sdc $(TOP_VIEW_FILES)
 TOP_PATH_ECO_SPEF_INPUTS = $(TOP_BUILD)/8_eco.odb flow/hdpc_top/extract.tcl flow/hdpc_slice/via_resistance.tcl \
 	flow/hdpc_top/setup.tcl
 TOP_GDS_INPUTS = $(TOP_BUILD)/8_eco.def flow/hdpc_top/config.mk $(SLICE_BUILD)/7_eco.gds
@@ -187,17 +187,27 @@ $(TOP_BUILD)/7_eco.spef: $(TOP_BUILD)/inputs/eco_spef.md5
 	TOP_EXTRACT_DB=7_eco $(TOP_OPENROAD) flow/hdpc_top/extract.tcl > $(TOP_BUILD)/7_extract.log 2>&1 \
 		|| (tail -n 30 $(TOP_BUILD)/7_extract.log; exit 1)
 
-# Second ECO on the first one's extracted wires, for the paths that still miss setup (eco_paths.tcl). Its database
-# is the top's final one.
-$(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/inputs/path_eco.md5
-	@echo "hdpc_top: second ECO"
-	@rm -f $(TOP_BUILD)/8_eco_reroute.txt
+# Second ECO on the first one's extracted wires, for the paths that still miss setup (eco_paths.tcl), in two passes:
+# the first writes 8_eco_1, which is extracted, and the second repairs what still misses on those wires. Its
+# database is the top's final one.
+define top_path_eco_pass
+	@rm -f $(TOP_BUILD)/$(2)_reroute.txt
 	@for attempt in 1 2 3 4; do \
-		$(TOP_OPENROAD) flow/hdpc_top/eco_paths.tcl > $(TOP_BUILD)/8_eco.log 2>&1 && break; \
-		grep "^ECO_RETRY" $(TOP_BUILD)/8_eco.log || { tail -n 30 $(TOP_BUILD)/8_eco.log; exit 1; }; \
-		if [ $$attempt = 4 ]; then exit 1; fi; \
+		TOP_PATH_ECO_PASS=$(1) $(TOP_OPENROAD) flow/hdpc_top/eco_paths.tcl > $(TOP_BUILD)/$(2).log 2>&1 && break; \
+		grep "^ECO_RETRY" $(TOP_BUILD)/$(2).log || { tail -n 30 $(TOP_BUILD)/$(2).log; exit 1; }; \
+		if [ $$$$attempt = 4 ]; then exit 1; fi; \
 	done
-	@grep "^nets rerouted\|Number of violations" $(TOP_BUILD)/8_eco.log | tail -n 2
+	@grep "^nets rerouted\|Number of violations" $(TOP_BUILD)/$(2).log | tail -n 2
+endef
+
+$(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/inputs/path_eco.md5
+	@echo "hdpc_top: second ECO, first pass"
+	$(call top_path_eco_pass,1,8_eco_1)
+	@echo "hdpc_top: extraction after the second ECO's first pass"
+	TOP_EXTRACT_DB=8_eco_1 $(TOP_OPENROAD) flow/hdpc_top/extract.tcl > $(TOP_BUILD)/8_1_extract.log 2>&1 \
+		|| (tail -n 30 $(TOP_BUILD)/8_1_extract.log; exit 1)
+	@echo "hdpc_top: second ECO, second pass"
+	$(call top_path_eco_pass,2,8_eco)
 
 $(TOP_BUILD)/8_eco.def $(TOP_BUILD)/8_eco.v: $(TOP_BUILD)/8_eco.odb
 
