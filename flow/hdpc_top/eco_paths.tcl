@@ -14,18 +14,19 @@
 #    paths from the stream input ports.
 # Only new and resized cells move, and only the nets whose pins changed are routed again.
 #
-# The stage runs in two passes, the second on the first pass's extracted wires (TOP_PATH_ECO_PASS = 1 or 2). Each
-# pass times the nets that it routes again as they were before it: on the tenth clean rebuild the first pass
-# estimated +10.5 ps of setup and no slew over the limit, and its routed result read -0.9 ps at SS on the load
-# end test and 327.2 ps of slew behind one repair buffer.
+# The stage runs in passes, each on the previous one's extracted wires (TOP_PATH_ECO_PASS = 1, 2 and so on), until
+# a pass finds every check met on them. Each pass times the nets that it routes again as they were before it: on
+# the tenth clean rebuild the first pass estimated +10.5 ps of setup and no slew over the limit, and its routed
+# result read -0.9 ps at SS on the load end test and 327.2 ps of slew behind one repair buffer; the second mended
+# both and left 331.0 ps of slew on a partition output whose hold cell it had moved to the far load.
 
 source flow/hdpc_top/setup.tcl
 set pass [expr {[info exists ::env(TOP_PATH_ECO_PASS)] ? $::env(TOP_PATH_ECO_PASS) : 1}]
-set eco_source $build/[dict get {1 7_eco 2 8_eco_1} $pass]
-set eco_out $build/[dict get {1 8_eco_1 2 8_eco} $pass]
+set eco_source $build/[expr {$pass == 1 ? "7_eco" : "8_eco_[expr {$pass - 1}]"}]
+set eco_out $build/8_eco_$pass
 puts "second ECO, pass $pass: [file tail $eco_source] to [file tail $eco_out]"
-# cells that the second pass adds get names of their own
-set name_tag [expr {$pass == 1 ? "" : "pass2_"}]
+# cells that later passes add get names of their own
+set name_tag [expr {$pass == 1 ? "" : "pass${pass}_"}]
 read_db $eco_source.odb
 foreach corner {slow fast} {
   read_spef -corner $corner $eco_source.spef
@@ -88,6 +89,16 @@ proc late_arrival {pin} {
 }
 
 report_state "before the second ECO's pass $pass, extracted parasitics of [file tail $eco_source]"
+
+# From the second pass on, stop where the previous pass's wires meet setup, hold, slew and capacitance.
+if {$pass > 1} {
+  tee -variable violators -quiet {report_check_types -max_slew -max_capacitance -violators}
+  if {[sta::endpoint_violation_count max] == 0 && [sta::endpoint_violation_count min] == 0
+      && ![string match *VIOLATED* $violators]} {
+    puts "PATH_ECO_CLEAN: [file tail $eco_source] meets every check, pass $pass changes nothing"
+    exit
+  }
+}
 set missing [missing_paths $setup_margin]
 puts "endpoints under $setup_margin ps of setup: [llength $missing]"
 foreach miss [lrange $missing 0 19] {

@@ -187,27 +187,33 @@ $(TOP_BUILD)/7_eco.spef: $(TOP_BUILD)/inputs/eco_spef.md5
 	TOP_EXTRACT_DB=7_eco $(TOP_OPENROAD) flow/hdpc_top/extract.tcl > $(TOP_BUILD)/7_extract.log 2>&1 \
 		|| (tail -n 30 $(TOP_BUILD)/7_extract.log; exit 1)
 
-# Second ECO on the first one's extracted wires, for the paths that still miss setup (eco_paths.tcl), in two passes:
-# the first writes 8_eco_1, which is extracted, and the second repairs what still misses on those wires. Its
-# database is the top's final one.
-define top_path_eco_pass
-	@rm -f $(TOP_BUILD)/$(2)_reroute.txt
-	@for attempt in 1 2 3 4; do \
-		TOP_PATH_ECO_PASS=$(1) $(TOP_OPENROAD) flow/hdpc_top/eco_paths.tcl > $(TOP_BUILD)/$(2).log 2>&1 && break; \
-		grep "^ECO_RETRY" $(TOP_BUILD)/$(2).log || { tail -n 30 $(TOP_BUILD)/$(2).log; exit 1; }; \
-		if [ $$$$attempt = 4 ]; then exit 1; fi; \
-	done
-	@grep "^nets rerouted\|Number of violations" $(TOP_BUILD)/$(2).log | tail -n 2
-endef
+# Second ECO on the first one's extracted wires, for the paths that still miss setup (eco_paths.tcl), in passes:
+# pass N writes 8_eco_N, which is extracted for the next, until a pass finds every check met on the previous
+# pass's wires (PATH_ECO_CLEAN). That pass's source is the top's final database. At most four passes.
+TOP_PATH_ECO_PASSES = 4
 
 $(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/inputs/path_eco.md5
-	@echo "hdpc_top: second ECO, first pass"
-	$(call top_path_eco_pass,1,8_eco_1)
-	@echo "hdpc_top: extraction after the second ECO's first pass"
-	TOP_EXTRACT_DB=8_eco_1 $(TOP_OPENROAD) flow/hdpc_top/extract.tcl > $(TOP_BUILD)/8_1_extract.log 2>&1 \
-		|| (tail -n 30 $(TOP_BUILD)/8_1_extract.log; exit 1)
-	@echo "hdpc_top: second ECO, second pass"
-	$(call top_path_eco_pass,2,8_eco)
+	@source=7_eco; \
+	for pass in $$(seq 1 $(TOP_PATH_ECO_PASSES)); do \
+		echo "hdpc_top: second ECO, pass $$pass"; \
+		rm -f $(TOP_BUILD)/8_eco_$${pass}_reroute.txt; \
+		for attempt in 1 2 3 4; do \
+			TOP_PATH_ECO_PASS=$$pass $(TOP_OPENROAD) flow/hdpc_top/eco_paths.tcl > $(TOP_BUILD)/8_eco_$$pass.log 2>&1 && break; \
+			grep "^ECO_RETRY" $(TOP_BUILD)/8_eco_$$pass.log || { tail -n 30 $(TOP_BUILD)/8_eco_$$pass.log; exit 1; }; \
+			if [ $$attempt = 4 ]; then exit 1; fi; \
+		done; \
+		if grep -q "^PATH_ECO_CLEAN" $(TOP_BUILD)/8_eco_$$pass.log; then \
+			grep "^PATH_ECO_CLEAN" $(TOP_BUILD)/8_eco_$$pass.log; \
+			for kind in odb def v; do cp $(TOP_BUILD)/$$source.$$kind $(TOP_BUILD)/8_eco.$$kind; done; \
+			exit 0; \
+		fi; \
+		grep "^nets rerouted\|Number of violations" $(TOP_BUILD)/8_eco_$$pass.log | tail -n 2; \
+		echo "hdpc_top: extraction after the second ECO's pass $$pass"; \
+		TOP_EXTRACT_DB=8_eco_$$pass $(TOP_OPENROAD) flow/hdpc_top/extract.tcl > $(TOP_BUILD)/8_$${pass}_extract.log 2>&1 \
+			|| { tail -n 30 $(TOP_BUILD)/8_$${pass}_extract.log; exit 1; }; \
+		source=8_eco_$$pass; \
+	done; \
+	echo "hdpc_top: the second ECO did not converge in $(TOP_PATH_ECO_PASSES) passes"; exit 1
 
 $(TOP_BUILD)/8_eco.def $(TOP_BUILD)/8_eco.v: $(TOP_BUILD)/8_eco.odb
 
