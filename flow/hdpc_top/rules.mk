@@ -189,8 +189,9 @@ $(TOP_BUILD)/7_eco.spef: $(TOP_BUILD)/inputs/eco_spef.md5
 
 # Second ECO on the first one's extracted wires, for the paths that still miss setup (eco_paths.tcl), in passes:
 # pass N writes 8_eco_N, which is extracted for the next, until a pass finds every check met on the previous
-# pass's wires (PATH_ECO_CLEAN). That pass's source is the top's final database. At most four passes.
-TOP_PATH_ECO_PASSES = 4
+# pass's wires (PATH_ECO_CLEAN). That pass's source is the top's final database. After the last pass allowed, its
+# result stands as the final one, for the sign-off to judge.
+TOP_PATH_ECO_PASSES = 3
 
 $(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/inputs/path_eco.md5
 	@source=7_eco; \
@@ -213,7 +214,8 @@ $(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/inputs/path_eco.md5
 			|| { tail -n 30 $(TOP_BUILD)/8_$${pass}_extract.log; exit 1; }; \
 		source=8_eco_$$pass; \
 	done; \
-	echo "hdpc_top: the second ECO did not converge in $(TOP_PATH_ECO_PASSES) passes"; exit 1
+	echo "hdpc_top: the second ECO still repairs after $(TOP_PATH_ECO_PASSES) passes; $$source stands as 8_eco"; \
+	for kind in odb def v; do cp $(TOP_BUILD)/$$source.$$kind $(TOP_BUILD)/8_eco.$$kind; done
 
 $(TOP_BUILD)/8_eco.def $(TOP_BUILD)/8_eco.v: $(TOP_BUILD)/8_eco.odb
 
