@@ -61,6 +61,11 @@ set group_size 16
 # Hold cells come down a size on paths under hold_cell_setup_margin, while their endpoint keeps hold_cell_keep ps.
 set hold_cell_setup_margin 30
 set hold_cell_keep 15
+# The slew steps work to slew_margin ps under the 320 ps limit, since a pass times the nets that it routes again
+# without their new wires: on the tenth clean rebuild a partition output on 127 um of wire, under the limit before
+# the second pass, read 331.0 ps after it.
+set slew_limit 320
+set slew_margin 20
 
 proc report_state {title} {
   puts "\n$title"
@@ -340,6 +345,7 @@ proc size_slew_drivers {} {
   }
   return $sized
 }
+set_max_transition [expr {$slew_limit - $slew_margin}] [current_design]
 puts "slew drivers sized up: [size_slew_drivers]"
 
 # Put a repeater on each signal net that is still over the slew limit on the first ECO's wires, where the driver
