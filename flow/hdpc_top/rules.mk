@@ -191,7 +191,7 @@ $(TOP_BUILD)/7_eco.spef: $(TOP_BUILD)/inputs/eco_spef.md5
 # pass N writes 8_eco_N, which is extracted for the next, until a pass finds every check met on the previous
 # pass's wires (PATH_ECO_CLEAN). That pass's source is the top's final database. After the last pass allowed, its
 # result stands as the final one, for the sign-off to judge.
-TOP_PATH_ECO_PASSES = 3
+TOP_PATH_ECO_PASSES = 5
 
 $(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/inputs/path_eco.md5
 	@source=7_eco; \
