@@ -12,10 +12,12 @@ edge. Signals route on M1 to M7, and M8 and M9 carry power only. What the engine
 register protocol are given in the Murun-HDPC specification and the Murun-HDPC interface. This guide covers what you
 need to place the block on the chip.
 
-Release 1.0 is the ninth clean rebuild (runs/release_1_0.rst, Ninth rebuild): its partition release_slice_9
-(insertion 344.5 ps at SS, 255.5 ps at TT and 206.2 ps at FF, written at the clock edge that the top delivers) and
-its top release_top_10 both passed the whole sign-off and ``signoff run --release``, and the views and plain SDCs
-committed under handoff/ are that partition's, listed with the rest of the set in handoff/MANIFEST.tsv. Other
+The views and plain SDCs committed under handoff/ are the tenth clean rebuild's partition, release_slice_10
+(insertion 341.7 ps at SS, 253.3 ps at TT and 204.4 ps at FF, written at the clock edge that the top delivers),
+which passed the whole sign-off. The top on the RTL at this commit, with the register crossing's power-up mend,
+is not signed off (runs/release_rebuild_10.rst). Release 1.0, the ninth clean rebuild before the mend, passed the
+whole sign-off and ``signoff run --release`` at both levels (release_slice_9, release_top_10), and
+handoff/MANIFEST.tsv still lists its set. Other
 figures in this guide name the run that made them; the older ones are the port budget and leg figures of the rebudget, from the third
 clean rebuild's partition (release_slice_3_signoff, RTL of 4a7c7f9) and from the closure top top_signoff_8 on
 top_eco_8 (RTL of 5a6812a, scan ports widened), built on the partition of the earlier closure (slice_signoff_6). Every figure that involves the SRAMs rests on their typical-only views and on estimated SRAM power.
@@ -117,8 +119,9 @@ the hand-off set carries, budgets them after the one rebudget from flat timing. 
 pins spread over the whole edge, and scan sits at the ends (``scan_in`` at the south end, ``scan_out`` at the north
 end). The budgets are the maxima of the Murun-HDPC specification, section Partition budgets. Every minimum is 0
 except ``cmd`` and ``mul`` at 50 ps, and ``scan_out`` at 30 ps in shift. The legs of this top at FF go below these
-minima by up to 45.5 ps (``ul`` outputs, flat_after_2). The hold checks of the partition's views at its pins are
-binding, and a top repairs hold against them.
+minima by up to 45.5 ps (``ul`` outputs, flat_after_2, on the closure build; the release builds' flat runs did not
+record their legs at FF). The hold checks of the partition's views at its pins are binding, and a top repairs hold
+against them.
 
 .. figure-source: build/hdpc_slice/handoff/hdpc_slice.lef (layer)
 .. figure-source: constraints/hdpc_slice.func.sdc (func budget)
@@ -285,9 +288,9 @@ chain  ports       clock        flops  order
 5      bit 5       ``clk``      3,024  chain 5 of each partition, in the same order
 6      bit 6       ``clk``      3,016  chain 6 of each partition, in the same order
 7      bit 7       ``clk``      3,024  chain 7 of each partition, in the same order
-8      bit 8       ``clk``      2,500  spine flops on ``clk``, the first and last quarters of a loop up the spine and back
+8      bit 8       ``clk``      2,501  spine flops on ``clk``, the first and last quarters of a loop up the spine and back
 9      bit 9       ``clk_reg``  76     register port flops on ``clk_reg``
-10     bit 10      ``clk``      2,500  spine flops on ``clk``, the middle half of the same loop
+10     bit 10      ``clk``      2,502  spine flops on ``clk``, the middle half of the same loop
 =====  ==========  ===========  =====  ===================================================================
 
 Each chain uses ``scan_in`` and ``scan_out`` of its own bit. No chain mixes the two clock domains. The first stage of
@@ -411,8 +414,9 @@ hold at FF at the partitions' inputs, hidden by the trial leg check. Each is fix
 rebuild passed the whole sign-off at both levels (release_slice_9_signoff, setup +26.9 ps and hold +10.0 ps;
 release_top_10_signoff, setup +13.1 ps and hold +9.5 ps), scan shift through every chain, flat timing in both
 modes at SS and FF (least flat hold 4.4 ps at FF on the ``ul`` pins of ``u_slice_6``), and ``signoff run
---release`` at both levels; its hand-off set was built with its manifest, and release 1.0 is tagged on it. Only
-``budget_legs`` stays open.
+--release`` at both levels; its hand-off set was built with its manifest, and release 1.0 is tagged on it, with
+``budget_legs`` open. On the mended RTL the tenth rebuild's partition passed, and its top missed setup by 0.9 ps
+and the slew limit on one pin (release_top_11_signoff), which the second ECO's repeated passes had not closed.
 
 Other weaknesses that you should know:
 

@@ -536,13 +536,13 @@ Shifting leaves every flop with scan data, so assert both resets after shift mod
      - 3,016 to 3,024
    * - 8
      - spine core chain (``clk``), south end of the spine
-     - 2,500
+     - 2,501
    * - 9
      - register port chain (``clk_reg``)
      - 76
    * - 10
      - spine core chain (``clk``), middle of the spine
-     - 2,500
+     - 2,502
 
 The chains are stitched in the layout, and the flop counts are those that scan insertion reports. In RTL
 simulation ``scan_out`` reads 0.
