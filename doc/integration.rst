@@ -15,7 +15,7 @@ need to place the block on the chip.
 The views and plain SDCs committed under handoff/ are the tenth clean rebuild's partition, release_slice_10
 (insertion 341.7 ps at SS, 253.3 ps at TT and 204.4 ps at FF, written at the clock edge that the top delivers),
 which passed the whole sign-off. The top on the RTL at this commit, with the register crossing's power-up mend,
-is not signed off (runs/release_rebuild_10.rst). Release 1.0, the ninth clean rebuild before the mend, passed the
+passed the whole sign-off after four passes of its second ECO (top_path_pass4_signoff, runs/release_rebuild_10.rst). Release 1.0, the ninth clean rebuild before the mend, passed the
 whole sign-off and ``signoff run --release`` at both levels (release_slice_9, release_top_10), and
 handoff/MANIFEST.tsv still lists its set. Other
 figures in this guide name the run that made them; the older ones are the port budget and leg figures of the rebudget, from the third
@@ -119,8 +119,8 @@ the hand-off set carries, budgets them after the one rebudget from flat timing. 
 pins spread over the whole edge, and scan sits at the ends (``scan_in`` at the south end, ``scan_out`` at the north
 end). The budgets are the maxima of the Murun-HDPC specification, section Partition budgets. Every minimum is 0
 except ``cmd`` and ``mul`` at 50 ps, and ``scan_out`` at 30 ps in shift. The legs of this top at FF go below these
-minima by up to 45.5 ps (``ul`` outputs, flat_after_2, on the closure build; the release builds' flat runs did not
-record their legs at FF). The hold checks of the partition's views at its pins are binding, and a top repairs hold
+minima by up to 42.2 ps (``ul`` outputs of ``u_slice_6``; ``ld`` inputs down to -13.2 ps, release_flat_10), and by
+up to 45.5 ps on the closure build (flat_after_2). The hold checks of the partition's views at its pins are binding, and a top repairs hold
 against them.
 
 .. figure-source: build/hdpc_slice/handoff/hdpc_slice.lef (layer)
@@ -369,15 +369,23 @@ Open items and known weaknesses
 
 One row stands in the pending list (``budget_legs``). The top as built does not hold every
 leg into a partition to the partition's rebudgeted table: which group runs over changes from build to build (the
-north pair's ``cmd`` on the closure build and the seventh clean rebuild, its ``ul_in`` on the ninth), and the
-tester's ``scan_in`` into ``u_slice_0`` runs over in shift on the seventh and ninth. ``make budget-legs`` compares
+north pair's ``cmd`` on the closure build and the seventh clean rebuild, its ``ul_in`` on the ninth, and its
+``cmd``, ``mul`` and ``ul_in`` on the tenth), and the tester's ``scan_in`` into ``u_slice_0`` runs over in shift on
+the seventh, ninth and tenth. ``make budget-legs`` compares
 each group's worst leg with its maximum and lists these:
 
-.. figure-source: signoff/pending, build/flat_timing/budget_legs.txt and build/flat_timing/flat_timing.tsv of the ninth and seventh clean rebuilds (release_flat_9, release_flat_7); top_eco_8 for the closure build
+.. figure-source: signoff/pending, build/flat_timing/budget_legs.txt and build/flat_timing/flat_timing.tsv of the tenth, ninth and seventh clean rebuilds (release_flat_10, release_flat_9, release_flat_7); top_eco_8 for the closure build
 
 ============  =========  ================  ===========  ==========  ===============  ===============
 row           group      leg outside (ps)  budget (ps)  copy        flat slack (ps)  build
 ============  =========  ================  ===========  ==========  ===============  ===============
+budget_legs   cmd        574.0             550          u_slice_6   +147.8           tenth rebuild
+budget_legs   cmd        573.4             550          u_slice_7   +148.2           tenth rebuild
+budget_legs   mul        589.9             560          u_slice_6   +180.9           tenth rebuild
+budget_legs   mul        589.4             560          u_slice_7   +181.7           tenth rebuild
+budget_legs   ul_in      509.3             420          u_slice_6   +116.7           tenth rebuild
+budget_legs   ul_in      508.9             420          u_slice_7   +117.2           tenth rebuild
+budget_legs   scan_in    2243.0 (shift)    2160         u_slice_0   +7498.3          tenth rebuild
 budget_legs   ul_in      485.7             420          u_slice_6   +164.9           ninth rebuild
 budget_legs   ul_in      485.5             420          u_slice_7   +164.8           ninth rebuild
 budget_legs   scan_in    2228.8 (shift)    2160         u_slice_0   +7491.3          ninth rebuild
@@ -390,8 +398,9 @@ budget_legs   cmd        563.9             550          u_slice_7   +131.1      
 
 The misses cost nothing on this die: flat timing across both levels passes at SS and FF in both modes on the
 closure build (setup +23.6 ps at SS, hold +8.0 ps at FF), on the seventh clean rebuild (setup +25.9 ps, hold
-+4.8 ps at FF on the ``ul`` pins of ``u_slice_4``) and on the ninth (setup +13.1 ps, hold +4.4 ps at FF on the
-``ul`` pins of ``u_slice_6``). They matter if you build your own top around the partition with its constraint set:
++4.8 ps at FF on the ``ul`` pins of ``u_slice_4``), on the ninth (setup +13.1 ps, hold +4.4 ps at FF on the
+``ul`` pins of ``u_slice_6``) and on the tenth (setup +5.1 ps, hold +5.0 ps at FF on the ``ul`` pins of
+``u_slice_5``). They matter if you build your own top around the partition with its constraint set:
 the budgets then promise more than this top gives the north pair's ``cmd`` and ``ul_in`` inputs.
 
 The ninth clean rebuild, whose top flow holds no leg to its budget, has three legs over (release_flat_9): the
@@ -415,8 +424,9 @@ rebuild passed the whole sign-off at both levels (release_slice_9_signoff, setup
 release_top_10_signoff, setup +13.1 ps and hold +9.5 ps), scan shift through every chain, flat timing in both
 modes at SS and FF (least flat hold 4.4 ps at FF on the ``ul`` pins of ``u_slice_6``), and ``signoff run
 --release`` at both levels; its hand-off set was built with its manifest, and release 1.0 is tagged on it, with
-``budget_legs`` open. On the mended RTL the tenth rebuild's partition passed, and its top missed setup by 0.9 ps
-and the slew limit on one pin (release_top_11_signoff), which the second ECO's repeated passes had not closed.
+``budget_legs`` open. On the mended RTL the tenth rebuild passed the whole sign-off at both levels
+(release_slice_10_signoff; top_path_pass4_signoff, setup +5.1 ps and hold +10.0 ps), scan shift through every chain and
+flat timing in both modes at SS and FF (least flat hold 5.0 ps at FF on the ``ul`` pins of ``u_slice_5``).
 
 Other weaknesses that you should know:
 

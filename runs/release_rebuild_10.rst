@@ -4,7 +4,8 @@ Tenth clean rebuild, on the mended RTL
 The tenth rebuild builds both levels again on a new machine, with the register crossing mended (d5be8cf,
 runs/crossing_reset.rst). The partition passed its whole sign-off. The top failed its sign-off by 0.9 ps of setup
 and one pin 7.2 ps over the slew limit. The second ECO was then made to repeat on its own extracted wires, and on
-the routed top its fourth pass left every check met; «FINAL_VERDICT»
+the routed top its fourth pass left every check met; that top passed the whole sign-off, scan shift through every
+chain and flat timing. ``make budget-legs`` fails with 7 of 80 legs over.
 
 Set-up
 ------
@@ -117,10 +118,21 @@ fifth pass's check, which makes no repair. make now runs at most five passes, th
 the margin in every pass a rebuild from the committed files will not repeat these passes exactly; that has not
 been run.
 
+Final top
+---------
+
+The whole sign-off of the fourth pass's top (top_path_pass4_signoff, 11 threads, beside CI) gave SIGNOFF PASS with
+29 checks passed: setup +5.1 ps at SS, hold +10.0 ps at FF in func and shift, port skew 35.8 ps, clock slew 37.5 ps,
+IR 1.929%, 413.6 mW, DRC, LVS and routing clean. A first whole run on it (top_path_pass4_signoff_1) had passed every check
+but ``levels``, because the partition's own sign-off lay in the rebuild's clone; that run's folder, on the same GDS
+(md5 1143f354), was copied in before the second. Scan shift passed through all eleven chains in 1,211.5 s
+(release_scan_10), and flat timing passed in both modes at SS and FF (release_flat_10): func setup +5.1 ps at SS,
+hold +18.3 ps at SS and +5.0 ps at FF, shift hold +20.3 and +9.2 ps. The budget check failed with 7 of 80 legs over
+(budget_legs_10), all on the north pair's ``cmd``, ``mul`` and ``ul_in`` and the tester's ``scan_in[2]``.
+
 What is open
 ------------
 
-The top is not signed off on the mended RTL. The next attempt should keep a later pass's hold cells off long
-wires (leave a cell where the resizer put it when the driver ahead is a partition pin or a port, or split the wire
-behind it), and then run the passes, a whole sign-off, scan shift and flat timing on the result. Release 1.0's top
-(release_top_10) remains the last signed-off top; its RTL has the power-up defect.
+The committed flow, with the second ECO's passes in make and the slew margin in every pass, has not run a clean
+rebuild to the end; this top's passes ran by hand, before the margin. The hold-cell move that caused the misses of
+passes 2 and 3 is unchanged. ``budget_legs`` stays open.

@@ -15,26 +15,29 @@ the east edge, the two coefficient SRAMs at mid-height, the spine-facing pins on
 
 ![hdpc_top after routing](doc/images/hdpc_top_routed.png)
 
-*`hdpc_top` on the mended RTL after its second ECO's first pass, detailed routing and fill (run release_top_11, not
-signed off): four mirrored pairs of partitions on the spine, the south strip with the stream ports at the bottom.*
+*`hdpc_top` on the mended RTL after the fourth pass of its second ECO, detailed routing and fill (run
+top_path_pass4): four mirrored pairs of partitions on the spine, the south strip with the stream ports at the
+bottom.*
 
 ![south end of hdpc_top](doc/images/hdpc_top_south.png)
 
-*The south 93 um of `hdpc_top` (release_top_11): the 43.2 um stream strip with the load and unload front ends at the
+*The south 93 um of `hdpc_top` (top_path_pass4): the 43.2 um stream strip with the load and unload front ends at the
 foot of the spine, and the bottom of pair 0 on either side.*
 
 **Status.** The RTL at this commit is release 1.0's (tag `v1.0`) with one mend: `rst_reg_n` also resets the
 core's side of the register crossing (d5be8cf), so that after a power-up with `rst_n` released first the core no
 longer takes the register side's power-on request as a START (runs/crossing_reset.rst). The power-up bench
 (`make powerup`) and the four-state reset simulation in its second reset order fail on the RTL of 1.0 and pass on
-the mend, at both `MUL_OCTETS` values, and CI passes. **The mended design is not signed off at the top.** The
-tenth clean rebuild built it on a new machine: its partition passed the whole sign-off (release_slice_10_signoff),
-and its top failed by 0.9 ps of setup and one pin 7.2 ps over the slew limit (release_top_11_signoff). Repair
-passes of the second ECO on the routed top mended each miss and left a new one, and had not converged by the end of
-the session (runs/release_rebuild_10.rst). Release 1.0's top (release_top_10) is the last signed-off top, on the
-RTL before the mend. Figures at the top rest on the partition's views, and every figure that touches the SRAMs
-rests on their typical-only models. The partition's port budgets were rebudgeted once from flat timing
-(runs/rebudget.rst). The RTL was frozen at 4a7c7f9, with the top's scan ports widened at 5a6812a
+the mend, at both `MUL_OCTETS` values. The tenth clean rebuild built the mended design on a new machine: its
+partition passed the whole sign-off (release_slice_10_signoff), and its top, after the second ECO had repeated
+four times on its own extracted wires, passed the whole sign-off (SIGNOFF PASS, top_path_pass4_signoff), scan
+shift through all eleven chains (release_scan_10) and flat timing in both modes at SS and FF (release_flat_10).
+`make budget-legs` fails, with 7 of 80 legs over, and stays open. The top that make built first had failed its
+sign-off by 0.9 ps of setup and one pin over the slew limit (release_top_11_signoff); the later passes ran by hand
+on that routed database, and the committed flow, which now repeats the second ECO, has not yet run a clean rebuild
+to the end (runs/release_rebuild_10.rst). Figures at the top rest on the partition's views, and every figure that
+touches the SRAMs rests on their typical-only models. The partition's port budgets were rebudgeted once from flat
+timing (runs/rebudget.rst). The RTL was frozen at 4a7c7f9, with the top's scan ports widened at 5a6812a
 (runs/rtl_freeze.rst), and the crossing mend is the one change since.
 
 ## Tenth rebuild
@@ -44,7 +47,8 @@ The tenth rebuild ran on a new machine with an empty build/. A fresh clone of 61
 the documents (d5be8cf to e3424a1) were pulled in before any top stage, and `make -k -j2 signoff FLAT_JOBS=2
 SIGNOFF_THREADS=8` then ran from 14:53 UTC. The rebuilt partition's views and plain SDCs were committed (b929dab)
 before the top's sign-off read them. The top's sign-off was stopped at 48 min, once its two misses were known, and
-its scan shift with it; flat timing and the budget check did not run on this top.
+its scan shift with it. The second ECO was then repeated by hand on the routed top in a copy of the rebuild's
+build folder, and the final top's sign-off, scan shift and flat timing ran there.
 
 | check | verdict | figures | run |
 |---|---|---|---|
@@ -53,7 +57,11 @@ its scan shift with it; flat timing and the budget check did not run on this top
 | partition scan shift | SCAN SHIFT PASS | 8 chains on the final netlist | release_scan_slice_10 |
 | top flow | built in 78 min | global route +3.0 / +10.0 ps after repair; second ECO estimate +10.5 ps setup, +10.0 ps hold; routes clean; spine chains of 2,501 and 2,502 | release_top_11 |
 | top sign-off | SIGNOFF FAIL on `slack` and `electrical`; stopped at 48 min | setup -0.9 ps at SS on `u_sequencer.rows[2]` to `u_load_chain.s_axis_tready`; 327.2 ps of slew at `_26153_/A1` (320); 23 checks passed, `crossings`, `rebuilt`, `bench`, `gatesim`, `equiv`, `clocks` and `power` among them; `drc`, `ir`, `goals` and `record` not ended | release_top_11_signoff |
-| second ECO, passes 2 to 4 on the routed top | not converged | each pass mended the last miss and left a new one behind a moved hold cell: 331.0 ps at `_26229_/A1` after pass 2 (setup +5.1 ps), 344.2 ps at `_25576_/A2` and hold -0.5 ps after pass 3 | top_path_pass2, top_path_pass3 |
+| second ECO, passes 2 to 5 on the routed top, by hand | every check met after pass 4 | passes 2 and 3 each mended the last miss and left a new one behind a moved hold cell (331.0 ps at `_26229_/A1`, then 344.2 ps at `_25576_/A2` and hold -0.5 ps); pass 4 left setup +5.1 ps, hold +10.0 ps and no pin over the slew limit, and pass 5 stopped with `PATH_ECO_CLEAN` | top_path_pass2, top_path_pass3, top_path_pass4 |
+| final top sign-off | SIGNOFF PASS, 29 checks | setup +5.1 ps at SS, hold +10.0 ps at FF in func and shift, port skew 35.8 ps, clock slew 37.5 ps, IR 1.929%, 413.6 mW, DRC, LVS and routing clean | top_path_pass4_signoff |
+| top scan shift | SCAN SHIFT PASS | all eleven chains of the final top: 3,016 to 3,024 flops through the partitions, 2,501 and 2,502 in the spine, 76 on `clk_reg` (1,211.5 s) | release_scan_10 |
+| flat timing | FLAT TIMING PASS in both modes at SS and FF | func setup +5.1 ps at SS (least partition group +112.1 ps), hold +18.3 ps at SS and +5.0 ps at FF; shift hold +20.3 and +9.2 ps | release_flat_10 |
+| budget legs | BUDGET LEGS FAIL, open | 7 of 80 legs over: the north pair's `cmd` 574.0 ps (550), `mul` 589.9 ps (560) and `ul_in` 509.3 ps (420), and `scan_in[2]` 2243.0 ps in shift (2160) | budget_legs_10 |
 | four-state reset, both orders | RESET FOUR-STATE PASS | 0 unknown control samples after reset | rebuild's make |
 | floorplan check | FLOORPLAN PASS | placed partition | rebuild's make |
 
@@ -64,9 +72,8 @@ Its verdicts, hand-off set and the runs of all nine rebuilds are in runs/release
 that nobody wrote after a power-up with `rst_n` released first, in about 2 power-ups in 100 with random power-on
 values (runs/crossing_reset.rst).
 
-The targets below come from the tenth rebuild where it measured them (the partition, and the top's flow), from the
-ninth (release 1.0) for the top's sign-off, scan shift and flat timing, which the tenth did not complete, and from
-the closure builds (slice_signoff_6, top_eco_7, top_signoff_8) for the cell counts, utilisation and outlines.
+The targets below come from the tenth rebuild where it measured them, and from the closure builds (slice_signoff_6,
+top_eco_7, top_signoff_8) for the cell counts, utilisation and outlines.
 
 ## Targets and results
 
@@ -84,17 +91,17 @@ the closure builds (slice_signoff_6, top_eco_7, top_signoff_8) for the cell coun
 | top outline | about 230 x 840 um; at most 212,000 um2 | 235.008 x 872.64 um, 205,077 um2 | top_signoff_7 |
 | setup and hold, partition | clean at SS, TT and FF | setup +39.4 ps at SS, hold +10.0 ps at FF, in both modes | release_slice_10_signoff |
 | slew, partition | within the Liberty limit | no pin over 320 ps (`electrical` passes); clock slew 34.4 ps, port skew 25.2 ps | release_slice_10_signoff |
-| setup and hold, top | clean at SS, TT and FF | release 1.0: setup +13.1 ps at SS, hold +9.5 ps at FF, in both modes; mended RTL: setup -0.9 ps at SS on 1 of 11,518 endpoints, not closed | release_top_10_signoff, release_top_11_signoff |
-| slew, top | within the Liberty limit | release 1.0: no pin over the limit (`electrical` passes); mended RTL: one pin at 327.2 ps against 320, not closed | release_top_10_signoff, release_top_11_signoff |
-| clock slew and port skew, top | 60 ps and 50 ps | release 1.0: clock slew 37.5 ps, port skew 41.4 ps; the mended top passed `clocks` | release_top_10_signoff, release_top_11_signoff |
-| flat timing across both levels | every partition pin group met in all eight contexts | release 1.0 (not run on the mended RTL): FLAT TIMING PASS in both modes at SS and FF: func setup +13.1 ps (least partition group +129.4 ps), hold +15.6 ps at SS and +4.4 ps at FF (`ul` of `u_slice_6`); shift hold +17.8 and +10.0 ps | release_flat_9 |
-| partition budgets | rebudgeted once from flat timing | rebudgeted once (runs/rebudget.rst); on the ninth rebuild (release 1.0) 3 of 80 legs over their maxima: `ul_in` of the north pair 485.7 ps against 420 (flat slack +164.9 ps) and the tester's `scan_in[1]` 2228.8 ps against 2160 in shift (`make budget-legs` fails) | budget_legs_9 |
+| setup and hold, top | clean at SS, TT and FF | setup +5.1 ps at SS, hold +10.0 ps at FF, in both modes; no endpoint misses | top_path_pass4_signoff |
+| slew, top | within the Liberty limit | no pin over the limit (`electrical` passes) | top_path_pass4_signoff |
+| clock slew and port skew, top | 60 ps and 50 ps | clock slew 37.5 ps; port skew 35.8 ps | top_path_pass4_signoff |
+| flat timing across both levels | every partition pin group met in all eight contexts | FLAT TIMING PASS in both modes at SS and FF: func setup +5.1 ps (least partition group +112.1 ps), hold +18.3 ps at SS and +5.0 ps at FF (`ul` of `u_slice_5`); shift hold +20.3 and +9.2 ps | release_flat_10 |
+| partition budgets | rebudgeted once from flat timing | rebudgeted once (runs/rebudget.rst); on the tenth rebuild 7 of 80 legs over their maxima: the north pair's `cmd` 574.0 ps (550), `mul` 589.9 ps (560) and `ul_in` 509.3 ps (420), flat slack +116.7 ps or more, and the tester's `scan_in[2]` 2243.0 ps against 2160 in shift (`make budget-legs` fails) | budget_legs_10 |
 | SLVT share | at most 32% of cells | 0.2% in the partition, 3.9% of the spine's cells without taps and fill | slice_signoff_6, top_eco_7 |
-| scan chains | every flop on a chain, each shifts; no chain longer than the partition chains | partition 8 chains of 377 or 378 flops; top 11 chains: 3,016 to 3,024 through the partitions, two spine chains of 2,501 and 2,502 with the mend (2,500 each in release 1.0) and the `clk_reg` chain of 76; the partition's chains pass on the tenth rebuild's final netlist; all eleven top chains pass on the ninth rebuild's netlist (3,909.6 s), and were not run on the mended top | release_scan_slice_10, release_scan_9 |
-| static IR drop | 0.5% partition, 2.0% top per rail | 0.374% in the partition; 1.939% worst rail at the top (release 1.0) | release_slice_10_signoff, release_top_10_signoff |
-| DRC and LVS | clean | 0 judged markers at both levels; LVS passes at both (metal traced to pins, the kit has no deck); on the mended top LVS passed and DRC did not end | release_slice_10_signoff, release_top_10_signoff |
-| power at TT | stated in the specification | 49.9 mW per partition; 415.4 mW for the engine in release 1.0 (SRAMs estimated) | release_slice_10_signoff, release_top_10_signoff |
-| line and branch coverage | 90% | 98.5% and 96.6% at the partition; 99.0% and 98.5% at the top in release 1.0, and `coverage` passed on the mended RTL | release_slice_10_signoff, release_top_10_signoff |
+| scan chains | every flop on a chain, each shifts; no chain longer than the partition chains | partition 8 chains of 377 or 378 flops; top 11 chains: 3,016 to 3,024 through the partitions, two spine chains of 2,501 and 2,502 with the mend (2,500 each in release 1.0) and the `clk_reg` chain of 76; the partition's chains pass on the tenth rebuild's final netlist; all eleven top chains pass on the final top's netlist (1,211.5 s) | release_scan_slice_10, release_scan_10 |
+| static IR drop | 0.5% partition, 2.0% top per rail | 0.374% in the partition; 1.929% worst rail at the top | release_slice_10_signoff, top_path_pass4_signoff |
+| DRC and LVS | clean | 0 judged markers at both levels; LVS passes at both (metal traced to pins, the kit has no deck) | release_slice_10_signoff, top_path_pass4_signoff |
+| power at TT | stated in the specification | 49.9 mW per partition, 413.6 mW for the engine (SRAMs estimated) | release_slice_10_signoff, top_path_pass4_signoff |
+| line and branch coverage | 90% | 98.5% and 96.6% at the partition, 99.0% and 98.5% at the top | release_slice_10_signoff, top_path_pass4_signoff |
 
 ## Cells and utilisation
 
@@ -162,25 +169,27 @@ Closed at this commit:
   top chains, FLAT TIMING PASS in both modes at SS and FF, the four-state reset and floorplan checks, and
   `signoff run --release` at both levels (SIGNOFF PASS, release_slice_9_release, release_top_10_release). Release
   1.0 is tagged on it, with the RTL before the crossing mend.
-- The tenth clean rebuild's partition, on the mended RTL's unchanged partition sources: SIGNOFF PASS
-  (release_slice_10_signoff) and scan shift through its eight chains.
+- The tenth clean rebuild, on the mended RTL: SIGNOFF PASS at both levels (release_slice_10_signoff,
+  top_path_pass4_signoff, the top after four passes of its second ECO), scan shift through all eight partition
+  chains and all eleven top chains (release_scan_slice_10, release_scan_10), FLAT TIMING PASS in both modes at SS
+  and FF (release_flat_10), and the four-state reset and floorplan checks.
 - The scan shift simulation through every chain at both levels, and flat timing across both levels in OpenSTA,
   each seen to fail on a bad input.
 
 Open:
 
-- `hdpc_top:slack` and `hdpc_top:electrical` (signoff/pending): the top is not signed off on the mended RTL. The tenth
-  rebuild's top failed `slack` by 0.9 ps at SS (`u_sequencer.rows[2]` to `u_load_chain.s_axis_tready`) and
-  `electrical` with one pin at 327.2 ps against 320 (release_top_11_signoff, stopped at 48 min with `drc`, `ir`,
-  `goals` and `record` not ended). The second ECO now repeats its passes on its own extracted wires, at most five,
-  the last one's result standing for the sign-off to judge; on
-  this top each pass mended the last miss and left a new one, because its hold repair puts a hold cell within the
-  10 ps margin and the step that moves each new hold cell to its loads leaves a long wire on the driver ahead, once
-  a partition output that the top cannot size (runs/release_rebuild_10.rst). The passes did not converge in the
-  session, and neither scan shift through the top's chains nor flat timing ran on the mended top.
+- The committed top flow has not run a clean rebuild to the end. On the tenth rebuild the top that make built
+  failed by 0.9 ps of setup and one pin at 327.2 ps of slew (release_top_11_signoff), and the second ECO was then
+  made to repeat on its own extracted wires: passes 2 and 3 each mended the last miss and left a new one, because
+  the step that moves a new hold cell to its loads leaves a long wire on the driver ahead (once a partition output
+  that the top cannot size), and pass 4 left every check met (runs/release_rebuild_10.rst). Those passes ran by
+  hand on the rebuild's routed top, before the slew steps' 20 ps margin (28e4d98) that make now applies in every
+  pass, with at most five passes.
 - `make budget-legs` fails: the committed top flow does not hold the legs into the partitions to the partition's
-  budgets. On the ninth rebuild the `ul_in` inputs of the north pair take 485.7 ps outside against 420 (flat slack
-  +164.9 ps) and the tester's `scan_in[1]` into `u_slice_0` 2228.8 ps in shift against 2160 (budget_legs_9); on the
+  budgets. On the tenth rebuild 7 of 80 legs are over: the north pair's `cmd` at 574.0 ps against 550, `mul` at
+  589.9 ps against 560 and `ul_in` at 509.3 ps against 420 (flat slack +116.7 ps or more), and the tester's
+  `scan_in[2]` into `u_slice_0` at 2243.0 ps in shift against 2160 (budget_legs_10). On the ninth the `ul_in` inputs
+  of the north pair took 485.7 ps outside against 420 and `scan_in[1]` 2228.8 ps (budget_legs_9); on the
   seventh the north pair's `cmd` took 614.3 ps against 550, and on the closure build 564.4 ps. Flat timing passes in
   every one. Two attempts: an output delay at each partition input pin held every leg on the eighth rebuild but hid
   the views' hold checks at the pins, and that top failed hold (taken out in 4bb16ed); a max delay to each pin less
