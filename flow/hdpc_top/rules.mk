@@ -13,9 +13,9 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(TOP_BUILD)/orfs NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-# TOP_LEG_BUDGETS=1 holds the partitions' input legs to their budgets in the repair stages (leg_budgets.tcl). It
-# is off by default until a whole top run built with it has passed sign-off.
-TOP_LEG_BUDGETS ?= 0
+# TOP_LEG_BUDGETS=1, the default, holds the partitions' input legs to their budgets in the repair stages
+# (leg_budgets.tcl); TOP_LEG_BUDGETS=0 leaves them to the views' own checks.
+TOP_LEG_BUDGETS ?= 1
 TOP_LEG_FILES = flow/hdpc_top/leg_budgets.tcl constraints/hdpc_slice.func.sdc constraints/hdpc_slice.shift.sdc \
 	constraints/hdpc_top.shift.sdc
 
