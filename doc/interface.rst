@@ -446,8 +446,8 @@ Requests that meet
    * - C greater than R
      - Legal. The block always ends rank deficient, with RANK_COLUMN at most R.
    * - Register access while ``rst_reg_n`` is low
-     - Not acknowledged once the internal reset has started (see Resets). A request still held when the internal
-       reset ends is served then as a new request.
+     - Not acknowledged after the edges given under Resets. A request still held when the internal reset ends is
+       served then as a new request.
    * - START in flight when ``rst_reg_n`` is asserted
      - The core may or may not take it, and the order is free. If it does, it copies complete dimensions, because the
        payload it reads is not cleared by ``rst_reg_n``. Read STATUS after the reset to see whether a block started.
@@ -481,13 +481,14 @@ Resets
 
 Both reset pins are active low and asynchronous. Each is synchronised in its own clock domain and then acts as a
 synchronous reset, and ``rst_reg_n`` is synchronised in ``clk`` as well, where it resets the core's side of the
-register crossing. Each internal reset starts and ends at the third ``clk`` edge (``rst_n``, and ``rst_reg_n`` in the
-core) or the second ``clk_reg`` edge (``rst_reg_n``) after its pin changes, so a transfer acknowledged up to that edge
-stands. A START, STATUS or CYCLES access is answered by the core, so it can still be acknowledged up to 4 ``clk``
+register crossing. A transfer can still complete at the fourth ``clk`` edge (``rst_n``, and ``rst_reg_n`` in the
+core) or the third ``clk_reg`` edge (``rst_reg_n``) after the pin falls. After that no port accepts one until the
+internal reset ends, at the third ``clk`` edge or the second ``clk_reg`` edge after the pin rises (``s_axis_tready``
+low, ``m_axis_tvalid`` low, no ``reg_ack``), so the first access after a reset simply waits on its handshake. The
+exception is a START, STATUS or CYCLES access, which the core answers: it can still be acknowledged up to 4 ``clk``
 cycles and 3 ``clk_reg`` cycles after ``rst_n`` falls. The core served it before the reset, and a START acknowledged
-then belongs to the block that the reset abandons. Apart from that, no port accepts a transfer while the logic behind
-it is in reset (``s_axis_tready`` low, ``m_axis_tvalid`` low, no ``reg_ack``), so the first access after a reset
-simply waits on its handshake.
+then belongs to the block that the reset abandons or, with ``clk_reg`` below its rated frequency, to one that the
+core takes again after the reset.
 
 .. list-table:: Resets
    :header-rows: 1

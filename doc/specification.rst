@@ -378,9 +378,8 @@ core's side of the register crossing by ``rst_reg_n`` as well (Register port cro
 
 ``rst_n`` must be held low for at least 8 ``clk`` cycles and ``rst_reg_n`` for at least 4 ``clk_reg`` cycles and 10
 ``clk`` cycles. These lengths cover the synchronisers, the pair distribution and the register crossing's handshake
-with margin, and a shorter pulse may be missed. Each internal reset starts and ends at the third ``clk`` edge (core)
-or the second ``clk_reg`` edge (register port) after its pin changes. What each reset does at the ports, alone and
-together, is given in the Murun-HDPC interface, section Resets.
+with margin, and a shorter pulse may be missed. The edges at which each reset takes effect at the ports, and what
+each reset does there alone and together, are given in the Murun-HDPC interface, section Resets.
 
 Scan chains
 ===========
