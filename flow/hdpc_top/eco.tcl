@@ -185,6 +185,16 @@ proc split_clock_leaves {limit} {
   return $count
 }
 
+# the net of a pin that report_check_types names: an instance pin, or a port of the top, which get_pins does not
+# find
+proc slew_report_net {name} {
+  set sta_pin [get_pins -quiet $name]
+  if {$sta_pin ne ""} { return [[sta::sta_to_db_pin $sta_pin] getNet] }
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} { return NULL }
+  return [$bterm getNet]
+}
+
 # Size up the driver of each net that breaks the slew limit on the extracted wires, up to three rounds, as in the
 # partition's ECO: the resizer does not read extracted parasitics, so repair_design finds few of these nets.
 proc size_slew_drivers {} {
@@ -193,7 +203,8 @@ proc size_slew_drivers {} {
     tee -variable report -quiet {report_check_types -max_slew -violators}
     set drivers [dict create]
     foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $report] {
-      set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+      set net [slew_report_net $pin]
+      if {$net eq "NULL"} continue
       set driver [$net getFirstOutput]
       if {$driver ne "NULL" && [$net getSigType] ne "CLOCK"} { dict set drivers [$driver getInst] 1 }
     }

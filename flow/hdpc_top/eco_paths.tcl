@@ -309,6 +309,16 @@ for {set slice 0} {$slice < 8} {incr slice} {
 }
 
 
+# the net of a pin that report_check_types names: an instance pin, or a port of the top (the slew steps' margin
+# brings ports between 300 and 320 ps into the report, and get_pins finds no port)
+proc slew_report_net {name} {
+  set sta_pin [get_pins -quiet $name]
+  if {$sta_pin ne ""} { return [[sta::sta_to_db_pin $sta_pin] getNet] }
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} { return NULL }
+  return [$bterm getNet]
+}
+
 # Size up the driver of each pin still over the slew limit on the first ECO's extracted wires, as the first ECO
 # does on its own. On the rebudgeted top one repair buffer's long wire left an inverter at 324 ps against 320.
 proc size_slew_drivers {} {
@@ -317,7 +327,8 @@ proc size_slew_drivers {} {
     tee -variable report -quiet {report_check_types -max_slew -violators}
     set drivers [dict create]
     foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $report] {
-      set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+      set net [slew_report_net $pin]
+      if {$net eq "NULL"} continue
       set driver [$net getFirstOutput]
       if {$driver ne "NULL" && [$net getSigType] ne "CLOCK"} { dict set drivers [$driver getInst] 1 }
     }
