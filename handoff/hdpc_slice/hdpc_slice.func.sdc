@@ -29,39 +29,39 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y \
   [get_ports {cmd_* mul_* ld_* ul_req ul_row[*] ul_chunk[*] ul_hold rst_n slice_id[*] scan_en scan_in[*]}]
 set_load -pin_load 5 [all_outputs]
 
-# Budgets on clk count from the clock arrival at u_lanes/writeback_data[108]$_DFF_P_/CLK,
+# Budgets on clk count from the clock arrival at u_lanes/g_pivot[0].pivot_row[425]$_DFF_P_/CLK,
 # the register clock pin nearest the mean arrival of clk at the registers of the closed partition
-# (356.4 ps slow, 210.7 ps fast, with the corners loaded together).
+# (361.7 ps slow, 214.5 ps fast, with the corners loaded together).
 set_propagated_clock [get_clocks {clk}]
 
 # multiplier loop, to and from the spine's capture and broadcast registers
-set_output_delay -clock clk -reference_pin [get_pins {u_lanes/writeback_data[108]$_DFF_P_/CLK}] -max 410 [get_ports {coef_data[*] coef_valid}]
-set_output_delay -clock clk -reference_pin [get_pins {u_lanes/writeback_data[108]$_DFF_P_/CLK}] -min 0 [get_ports {coef_data[*] coef_valid}]
-set_output_delay -clock clk -reference_pin [get_pins {u_lanes/writeback_data[108]$_DFF_P_/CLK}] -max 470 [get_ports {cand_row[*] cand_valid}]
-set_output_delay -clock clk -reference_pin [get_pins {u_lanes/writeback_data[108]$_DFF_P_/CLK}] -min 0 [get_ports {cand_row[*] cand_valid}]
-set_input_delay -clock clk -reference_pin [get_pins {u_lanes/writeback_data[108]$_DFF_P_/CLK}] -max 550 [get_ports {cmd_valid cmd_op[*] cmd_row[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_lanes/writeback_data[108]$_DFF_P_/CLK}] -min 50 [get_ports {cmd_valid cmd_op[*] cmd_row[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_lanes/writeback_data[108]$_DFF_P_/CLK}] -max 560 [get_ports {mul_data[*] mul_valid}]
-set_input_delay -clock clk -reference_pin [get_pins {u_lanes/writeback_data[108]$_DFF_P_/CLK}] -min 50 [get_ports {mul_data[*] mul_valid}]
+set_output_delay -clock clk -reference_pin [get_pins {u_lanes/g_pivot[0].pivot_row[425]$_DFF_P_/CLK}] -max 410 [get_ports {coef_data[*] coef_valid}]
+set_output_delay -clock clk -reference_pin [get_pins {u_lanes/g_pivot[0].pivot_row[425]$_DFF_P_/CLK}] -min 0 [get_ports {coef_data[*] coef_valid}]
+set_output_delay -clock clk -reference_pin [get_pins {u_lanes/g_pivot[0].pivot_row[425]$_DFF_P_/CLK}] -max 470 [get_ports {cand_row[*] cand_valid}]
+set_output_delay -clock clk -reference_pin [get_pins {u_lanes/g_pivot[0].pivot_row[425]$_DFF_P_/CLK}] -min 0 [get_ports {cand_row[*] cand_valid}]
+set_input_delay -clock clk -reference_pin [get_pins {u_lanes/g_pivot[0].pivot_row[425]$_DFF_P_/CLK}] -max 550 [get_ports {cmd_valid cmd_op[*] cmd_row[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_lanes/g_pivot[0].pivot_row[425]$_DFF_P_/CLK}] -min 50 [get_ports {cmd_valid cmd_op[*] cmd_row[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_lanes/g_pivot[0].pivot_row[425]$_DFF_P_/CLK}] -max 560 [get_ports {mul_data[*] mul_valid}]
+set_input_delay -clock clk -reference_pin [get_pins {u_lanes/g_pivot[0].pivot_row[425]$_DFF_P_/CLK}] -min 50 [get_ports {mul_data[*] mul_valid}]
 
 # load and unload chains
-set_input_delay -clock clk -reference_pin [get_pins {u_lanes/writeback_data[108]$_DFF_P_/CLK}] -max 540 [get_ports {ld_valid ld_row[*] ld_sel[*] ld_data[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_lanes/writeback_data[108]$_DFF_P_/CLK}] -min 0 [get_ports {ld_valid ld_row[*] ld_sel[*] ld_data[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_lanes/writeback_data[108]$_DFF_P_/CLK}] -max 420 [get_ports {ul_req ul_row[*] ul_chunk[*] ul_hold}]
-set_input_delay -clock clk -reference_pin [get_pins {u_lanes/writeback_data[108]$_DFF_P_/CLK}] -min 0 [get_ports {ul_req ul_row[*] ul_chunk[*] ul_hold}]
-set_output_delay -clock clk -reference_pin [get_pins {u_lanes/writeback_data[108]$_DFF_P_/CLK}] -max 480 [get_ports {ul_data[*] ul_valid}]
-set_output_delay -clock clk -reference_pin [get_pins {u_lanes/writeback_data[108]$_DFF_P_/CLK}] -min 0 [get_ports {ul_data[*] ul_valid}]
+set_input_delay -clock clk -reference_pin [get_pins {u_lanes/g_pivot[0].pivot_row[425]$_DFF_P_/CLK}] -max 540 [get_ports {ld_valid ld_row[*] ld_sel[*] ld_data[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_lanes/g_pivot[0].pivot_row[425]$_DFF_P_/CLK}] -min 0 [get_ports {ld_valid ld_row[*] ld_sel[*] ld_data[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_lanes/g_pivot[0].pivot_row[425]$_DFF_P_/CLK}] -max 420 [get_ports {ul_req ul_row[*] ul_chunk[*] ul_hold}]
+set_input_delay -clock clk -reference_pin [get_pins {u_lanes/g_pivot[0].pivot_row[425]$_DFF_P_/CLK}] -min 0 [get_ports {ul_req ul_row[*] ul_chunk[*] ul_hold}]
+set_output_delay -clock clk -reference_pin [get_pins {u_lanes/g_pivot[0].pivot_row[425]$_DFF_P_/CLK}] -max 480 [get_ports {ul_data[*] ul_valid}]
+set_output_delay -clock clk -reference_pin [get_pins {u_lanes/g_pivot[0].pivot_row[425]$_DFF_P_/CLK}] -min 0 [get_ports {ul_data[*] ul_valid}]
 
 # synchronous reset from the pair's register in the spine
-set_input_delay -clock clk -reference_pin [get_pins {u_lanes/writeback_data[108]$_DFF_P_/CLK}] -max 350 [get_ports rst_n]
-set_input_delay -clock clk -reference_pin [get_pins {u_lanes/writeback_data[108]$_DFF_P_/CLK}] -min 0 [get_ports rst_n]
+set_input_delay -clock clk -reference_pin [get_pins {u_lanes/g_pivot[0].pivot_row[425]$_DFF_P_/CLK}] -max 350 [get_ports rst_n]
+set_input_delay -clock clk -reference_pin [get_pins {u_lanes/g_pivot[0].pivot_row[425]$_DFF_P_/CLK}] -min 0 [get_ports rst_n]
 
 # The scan ports carry no data in this mode, but the last flop of each chain still drives scan_out. Give them
 # the budget of the other ports whose far end is a neighbour, so that their wires stay bounded.
-set_input_delay -clock clk -reference_pin [get_pins {u_lanes/writeback_data[108]$_DFF_P_/CLK}] -max 400 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_lanes/writeback_data[108]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_lanes/writeback_data[108]$_DFF_P_/CLK}] -max 400 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_lanes/writeback_data[108]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_lanes/g_pivot[0].pivot_row[425]$_DFF_P_/CLK}] -max 400 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_lanes/g_pivot[0].pivot_row[425]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_lanes/g_pivot[0].pivot_row[425]$_DFF_P_/CLK}] -max 400 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_lanes/g_pivot[0].pivot_row[425]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[*]}]
 
 # The slice number is tied at the top and differs per instance, so case analysis cannot stand in for it.
 # Bound its wires to one period as a static input and drop hold, which a constant never violates.
