@@ -12,12 +12,12 @@ edge. Signals route on M1 to M7, and M8 and M9 carry power only. What the engine
 register protocol are given in the Murun-HDPC specification and the Murun-HDPC interface. This guide covers what you
 need to place the block on the chip.
 
-The views and plain SDCs committed under handoff/ are the tenth clean rebuild's partition, release_slice_10
-(insertion 341.7 ps at SS, 253.3 ps at TT and 204.4 ps at FF, written at the clock edge that the top delivers),
-which passed the whole sign-off. The top on the RTL at this commit, with the register crossing's power-up mend,
-passed the whole sign-off after four passes of its second ECO (top_path_pass4_signoff, runs/release_rebuild_10.rst). Release 1.0, the ninth clean rebuild before the mend, passed the
-whole sign-off and ``signoff run --release`` at both levels (release_slice_9, release_top_10), and
-handoff/MANIFEST.tsv still lists its set. Other
+The views and plain SDCs committed under handoff/ are the eleventh clean rebuild's partition, release_slice_11
+(insertion 346.1 ps at SS, 257.1 ps at TT and 207.8 ps at FF, written at the clock edge that the top delivers), and
+handoff/MANIFEST.tsv lists that rebuild's hand-off set. That rebuild, one run of ``make signoff`` on the RTL at this
+commit, passed the whole sign-off at both levels (release_slice_11_signoff, release_top_12_signoff,
+runs/release_rebuild_11.rst). Release 1.0, the ninth clean rebuild before the register crossing's power-up mend,
+passed the whole sign-off and ``signoff run --release`` at both levels (release_slice_9, release_top_10). Other
 figures in this guide name the run that made them; the older ones are the port budget and leg figures of the rebudget, from the third
 clean rebuild's partition (release_slice_3_signoff, RTL of 4a7c7f9) and from the closure top top_signoff_8 on
 top_eco_8 (RTL of 5a6812a, scan ports widened), built on the partition of the earlier closure (slice_signoff_6). Every figure that involves the SRAMs rests on their typical-only views and on estimated SRAM power.
@@ -119,8 +119,8 @@ the hand-off set carries, budgets them after the one rebudget from flat timing. 
 pins spread over the whole edge, and scan sits at the ends (``scan_in`` at the south end, ``scan_out`` at the north
 end). The budgets are the maxima of the Murun-HDPC specification, section Partition budgets. Every minimum is 0
 except ``cmd`` and ``mul`` at 50 ps, and ``scan_out`` at 30 ps in shift. The legs of this top at FF go below these
-minima by up to 42.2 ps (``ul`` outputs of ``u_slice_6``; ``ld`` inputs down to -13.2 ps, release_flat_10), and by
-up to 45.5 ps on the closure build (flat_after_2). The hold checks of the partition's views at its pins are binding, and a top repairs hold
+minima by up to 35.1 ps (``ul`` outputs of ``u_slice_4``; ``coef`` outputs of ``u_slice_2`` by 0.6 ps in shift,
+release_flat_11), and by up to 45.5 ps on the closure build (flat_after_2). The hold checks of the partition's views at its pins are binding, and a top repairs hold
 against them.
 
 .. figure-source: build/hdpc_slice/handoff/hdpc_slice.lef (layer)
@@ -367,18 +367,21 @@ What the layout leaves to the chip
 Open items and known weaknesses
 ===============================
 
-One row stands in the pending list (``budget_legs``). The top as built does not hold every
-leg into a partition to the partition's rebudgeted table: which group runs over changes from build to build (the
-north pair's ``cmd`` on the closure build and the seventh clean rebuild, its ``ul_in`` on the ninth, and its
-``cmd``, ``mul`` and ``ul_in`` on the tenth), and the tester's ``scan_in`` into ``u_slice_0`` runs over in shift on
-the seventh, ninth and tenth. ``make budget-legs`` compares
-each group's worst leg with its maximum and lists these:
+One row stands in the pending list (``budget_legs``). The top's repair stages now hold each partition input leg to
+its budget, and on the eleventh clean rebuild no functional leg runs over; two shift legs still do. The tester's
+``scan_in`` into ``u_slice_0`` runs over on the seventh, ninth, tenth and eleventh rebuilds, and on the eleventh the
+output leg from ``u_slice_7/scan_out[2]`` to its top port runs over too, behind a port wire of about 477 um that no
+repair stage checks. Without the leg checks, which group ran over changed from build to build (the north pair's
+``cmd`` on the closure build and the seventh clean rebuild, its ``ul_in`` on the ninth, and its ``cmd``, ``mul`` and
+``ul_in`` on the tenth). ``make budget-legs`` compares each group's worst leg with its maximum and lists these:
 
-.. figure-source: signoff/pending, build/flat_timing/budget_legs.txt and build/flat_timing/flat_timing.tsv of the tenth, ninth and seventh clean rebuilds (release_flat_10, release_flat_9, release_flat_7); top_eco_8 for the closure build
+.. figure-source: signoff/pending, build/flat_timing/budget_legs.txt and build/flat_timing/flat_timing.tsv of the eleventh, tenth, ninth and seventh clean rebuilds (release_flat_11, release_flat_10, release_flat_9, release_flat_7); top_eco_8 for the closure build
 
 ============  =========  ================  ===========  ==========  ===============  ===============
 row           group      leg outside (ps)  budget (ps)  copy        flat slack (ps)  build
 ============  =========  ================  ===========  ==========  ===============  ===============
+budget_legs   scan_in    2165.9 (shift)    2160         u_slice_0   +7574.7          eleventh rebuild
+budget_legs   scan_out   2843.8 (shift)    2810         u_slice_7   +6919.8          eleventh rebuild
 budget_legs   cmd        574.0             550          u_slice_6   +147.8           tenth rebuild
 budget_legs   cmd        573.4             550          u_slice_7   +148.2           tenth rebuild
 budget_legs   mul        589.9             560          u_slice_6   +180.9           tenth rebuild
@@ -399,20 +402,20 @@ budget_legs   cmd        563.9             550          u_slice_7   +131.1      
 The misses cost nothing on this die: flat timing across both levels passes at SS and FF in both modes on the
 closure build (setup +23.6 ps at SS, hold +8.0 ps at FF), on the seventh clean rebuild (setup +25.9 ps, hold
 +4.8 ps at FF on the ``ul`` pins of ``u_slice_4``), on the ninth (setup +13.1 ps, hold +4.4 ps at FF on the
-``ul`` pins of ``u_slice_6``) and on the tenth (setup +5.1 ps, hold +5.0 ps at FF on the ``ul`` pins of
-``u_slice_5``). They matter if you build your own top around the partition with its constraint set:
-the budgets then promise more than this top gives the north pair's ``cmd`` and ``ul_in`` inputs.
+``ul`` pins of ``u_slice_6``), on the tenth (setup +5.1 ps, hold +5.0 ps at FF on the ``ul`` pins of
+``u_slice_5``) and on the eleventh (setup +20.1 ps, hold +5.4 ps at FF on the ``ul`` pins of ``u_slice_1``). They matter if you build your own top around the partition with its constraint set:
+the budgets then promise more than this top's shift paths give ``u_slice_0``'s ``scan_in`` and ``u_slice_7``'s
+``scan_out``.
 
-The ninth clean rebuild, whose top flow holds no leg to its budget, has three legs over (release_flat_9): the
+The ninth clean rebuild, whose top flow held no leg to its budget, has three legs over (release_flat_9): the
 ``ul_in`` inputs of the north pair at 485.7 and 485.5 ps against 420 (flat slack +164.9 and +164.8 ps), and the
-tester's ``scan_in[1]`` into ``u_slice_0`` at 2228.8 ps in shift against 2160. Its other longest legs stay within
-their maxima: ``cmd`` 509.6 ps (550), ``mul`` 534.0 ps (560), ``ld`` 531.1 ps (540). The eighth clean rebuild's top
+tester's ``scan_in[1]`` into ``u_slice_0`` at 2228.8 ps in shift against 2160. The eighth clean rebuild's top
 was built with a trial check in its repair stages that held each partition input to its budget, and none of its 80
 legs ran over (release_flat_8); that check, an output delay at each partition pin, also removed the views' hold
-checks there, and that top failed hold at the partitions' inputs, so it was taken out. A second check, a max delay
-to each pin less the view's setup time, keeps the hold checks; it is in the flow behind ``TOP_LEG_BUDGETS=1``, off
-by default: on the eighth rebuild's tree, routed to the end, it held every leg (flat runs at SS) and passed sign-off's
-slack check, but no whole sign-off or clean rebuild has yet been made with it.
+checks there, and that top failed hold at the partitions' inputs, so it was taken out. The check in the flow now, a
+max delay to each pin less the view's setup time (``flow/hdpc_top/leg_budgets.tcl``), keeps the hold checks; the
+eleventh rebuild is the first built with it, and its longest functional legs are ``cmd`` 526.0 ps (550), ``mul``
+509.9 ps (560), ``ld`` 499.8 ps (540) and ``ul_in`` 385.8 ps (420). ``TOP_LEG_BUDGETS=0`` leaves it out.
 
 The release: eight clean rebuilds each missed one check, since the flow does not repeat bit for
 bit: the first the top's clock port skew, the second the partition's setup by 3.3 ps, the third the top's slew
@@ -426,7 +429,11 @@ modes at SS and FF (least flat hold 4.4 ps at FF on the ``ul`` pins of ``u_slice
 --release`` at both levels; its hand-off set was built with its manifest, and release 1.0 is tagged on it, with
 ``budget_legs`` open. On the mended RTL the tenth rebuild passed the whole sign-off at both levels
 (release_slice_10_signoff; top_path_pass4_signoff, setup +5.1 ps and hold +10.0 ps), scan shift through every chain and
-flat timing in both modes at SS and FF (least flat hold 5.0 ps at FF on the ``ul`` pins of ``u_slice_5``).
+flat timing in both modes at SS and FF (least flat hold 5.0 ps at FF on the ``ul`` pins of ``u_slice_5``), but
+only after passes of its second ECO run by hand. The eleventh, one run of ``make signoff`` on the committed flow,
+passed the whole sign-off at both levels (release_slice_11_signoff, setup +23.5 ps and hold +5.5 ps;
+release_top_12_signoff, setup +20.1 ps and hold +10.0 ps), scan shift through every chain and flat timing in both
+modes at SS and FF (least flat hold 5.4 ps at FF on the ``ul`` pins of ``u_slice_1``), with ``budget_legs`` open.
 
 Other weaknesses that you should know:
 

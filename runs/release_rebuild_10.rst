@@ -136,3 +136,6 @@ What is open
 The committed flow, with the second ECO's passes in make and the slew margin in every pass, has not run a clean
 rebuild to the end; this top's passes ran by hand, before the margin. The hold-cell move that caused the misses of
 passes 2 and 3 is unchanged. ``budget_legs`` stays open.
+
+The eleventh clean rebuild (runs/release_rebuild_11.rst) ran the committed flow, with these passes in make, from a
+clean checkout to sign-off.

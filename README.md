@@ -10,70 +10,58 @@ unload streams and a register port.
 
 ![hdpc_slice, final layout](doc/images/hdpc_slice_final.png)
 
-*`hdpc_slice` as signed off (run release_slice_10, its `7_eco` database without fill): the symbol SRAM column on
+*`hdpc_slice` as signed off (run release_slice_11, its `7_eco` database without fill): the symbol SRAM column on
 the east edge, the two coefficient SRAMs at mid-height, the spine-facing pins on the west edge.*
 
 ![hdpc_top after routing](doc/images/hdpc_top_routed.png)
 
-*`hdpc_top` on the mended RTL after the fourth pass of its second ECO, detailed routing and fill (run
-top_path_pass4): four mirrored pairs of partitions on the spine, the south strip with the stream ports at the
-bottom.*
+*`hdpc_top` as signed off after its second ECO, detailed routing and fill (run release_top_12): four mirrored
+pairs of partitions on the spine, the south strip with the stream ports at the bottom.*
 
 ![south end of hdpc_top](doc/images/hdpc_top_south.png)
 
-*The south 93 um of `hdpc_top` (top_path_pass4): the 43.2 um stream strip with the load and unload front ends at the
+*The south 93 um of `hdpc_top` (release_top_12): the 43.2 um stream strip with the load and unload front ends at the
 foot of the spine, and the bottom of pair 0 on either side.*
 
-**Status.** The RTL at this commit is release 1.0's (tag `v1.0`) with one mend: `rst_reg_n` also resets the
-core's side of the register crossing (d5be8cf), so that after a power-up with `rst_n` released first the core no
-longer takes the register side's power-on request as a START (runs/crossing_reset.rst). The power-up bench
-(`make powerup`) and the four-state reset simulation in its second reset order fail on the RTL of 1.0 and pass on
-the mend, at both `MUL_OCTETS` values. The tenth clean rebuild built the mended design on a new machine: its
-partition passed the whole sign-off (release_slice_10_signoff), and its top, after the second ECO had repeated
-four times on its own extracted wires, passed the whole sign-off (SIGNOFF PASS, top_path_pass4_signoff), scan
-shift through all eleven chains (release_scan_10) and flat timing in both modes at SS and FF (release_flat_10).
-`make budget-legs` fails, with 7 of 80 legs over, and stays open. The top that make built first had failed its
-sign-off by 0.9 ps of setup and one pin over the slew limit (release_top_11_signoff); the later passes ran by hand
-on that routed database, and the committed flow, which now repeats the second ECO, has not yet run a clean rebuild
-to the end (runs/release_rebuild_10.rst). Figures at the top rest on the partition's views, and every figure that
-touches the SRAMs rests on their typical-only models. The partition's port budgets were rebudgeted once from flat
-timing (runs/rebudget.rst). The RTL was frozen at 4a7c7f9, with the top's scan ports widened at 5a6812a
-(runs/rtl_freeze.rst), and the crossing mend is the one change since.
+**Status.** The design at this commit is not signed off, because one of the project's own checks fails: one clean
+rebuild of the committed flow (`make -k -j2 signoff` in a fresh clone, runs/release_rebuild_11.rst) gave SIGNOFF
+PASS at both levels, scan shift through every chain, flat timing in both modes at SS and FF, and the four-state
+reset and floorplan checks, but `make budget-legs` failed with 2 of 80 partition legs over their budgets, both in
+shift, and that miss stands in signoff/pending. The figures below come from that rebuild unless a row names another run. Figures at the top rest on the
+partition's views, and every figure that touches the SRAMs rests on their typical-only models. The partition's
+port budgets were rebudgeted once from flat timing (runs/rebudget.rst). The RTL was frozen at 4a7c7f9, with the
+top's scan ports widened at 5a6812a and the register crossing's power-up mend at d5be8cf (runs/rtl_freeze.rst,
+runs/crossing_reset.rst).
 
-## Tenth rebuild
+## Eleventh clean rebuild
 
-The tenth rebuild ran on a new machine with an empty build/. A fresh clone of 6172d30 built the partition
-(`make hdpc_slice-handoff`, from 13:16 UTC), whose RTL and flow the mend leaves unchanged; the mend, its tests and
-the documents (d5be8cf to e3424a1) were pulled in before any top stage, and `make -k -j2 signoff FLAT_JOBS=2
-SIGNOFF_THREADS=8` then ran from 14:53 UTC. The rebuilt partition's views and plain SDCs were committed (b929dab)
-before the top's sign-off read them. The top's sign-off was stopped at 48 min, once its two misses were known, and
-its scan shift with it. The second ECO was then repeated by hand on the routed top in a copy of the rebuild's
-build folder, and the final top's sign-off, scan shift and flat timing ran there.
+A fresh clone of 758721e with an empty build/ ran `make -k -j2 signoff FLAT_JOBS=2 SIGNOFF_THREADS=8` from 20:38
+UTC. Two commits were pulled in before any top stage read them: the ECOs' slew sizing fix (c755539) and the
+documents (d11de1f). The rebuilt partition's views and plain SDCs were committed (39c1822) and pulled in before the
+top's sign-off read them. Nothing ran by hand. The commits since change only the documents, the records and the
+hand-off set.
 
 | check | verdict | figures | run |
 |---|---|---|---|
-| partition flow | built in 98 min | ECO estimate +39.5 ps setup, +10.0 ps hold; routes clean | release_slice_10 |
-| partition sign-off | SIGNOFF PASS | setup +39.4 ps at SS, hold +10.0 ps at FF, clock slew 34.4 ps, clock skew 80.1 ps, port skew 25.2 ps, IR 0.374%, 49.9 mW | release_slice_10_signoff |
-| partition scan shift | SCAN SHIFT PASS | 8 chains on the final netlist | release_scan_slice_10 |
-| top flow | built in 78 min | global route +3.0 / +10.0 ps after repair; second ECO estimate +10.5 ps setup, +10.0 ps hold; routes clean; spine chains of 2,501 and 2,502 | release_top_11 |
-| top sign-off | SIGNOFF FAIL on `slack` and `electrical`; stopped at 48 min | setup -0.9 ps at SS on `u_sequencer.rows[2]` to `u_load_chain.s_axis_tready`; 327.2 ps of slew at `_26153_/A1` (320); 23 checks passed, `crossings`, `rebuilt`, `bench`, `gatesim`, `equiv`, `clocks` and `power` among them; `drc`, `ir`, `goals` and `record` not ended | release_top_11_signoff |
-| second ECO, passes 2 to 5 on the routed top, by hand | every check met after pass 4 | passes 2 and 3 each mended the last miss and left a new one behind a moved hold cell (331.0 ps at `_26229_/A1`, then 344.2 ps at `_25576_/A2` and hold -0.5 ps); pass 4 left setup +5.1 ps, hold +10.0 ps and no pin over the slew limit, and pass 5 stopped with `PATH_ECO_CLEAN` | top_path_pass2, top_path_pass3, top_path_pass4 |
-| final top sign-off | SIGNOFF PASS, 29 checks | setup +5.1 ps at SS, hold +10.0 ps at FF in func and shift, port skew 35.8 ps, clock slew 37.5 ps, IR 1.929%, 413.6 mW, DRC, LVS and routing clean | top_path_pass4_signoff |
-| top scan shift | SCAN SHIFT PASS | all eleven chains of the final top: 3,016 to 3,024 flops through the partitions, 2,501 and 2,502 in the spine, 76 on `clk_reg` (1,211.5 s) | release_scan_10 |
-| flat timing | FLAT TIMING PASS in both modes at SS and FF | func setup +5.1 ps at SS (least partition group +112.1 ps), hold +18.3 ps at SS and +5.0 ps at FF; shift hold +20.3 and +9.2 ps | release_flat_10 |
-| budget legs | BUDGET LEGS FAIL, open | 7 of 80 legs over: the north pair's `cmd` 574.0 ps (550), `mul` 589.9 ps (560) and `ul_in` 509.3 ps (420), and `scan_in[2]` 2243.0 ps in shift (2160) | budget_legs_10 |
+| partition flow | built in 83 min | global route +12.8 ps setup after repair; ECO estimate +23.9 ps setup, +10.0 ps hold; routes clean | release_slice_11 |
+| partition sign-off | SIGNOFF PASS | setup +23.5 ps at SS, hold +5.5 ps at FF, clock slew 39.1 ps, clock skew 79.5 ps, port skew 21.9 ps, IR 0.374%, 50.2 mW | release_slice_11_signoff |
+| partition scan shift | SCAN SHIFT PASS | 8 chains on the final netlist | release_scan_slice_11 |
+| top flow | built in 160 min | leg checks in every repair stage; global route +0.1 / +8.8 ps after repair; first ECO estimate +5.1 / -1.1 ps; five passes of the second ECO, each short only on the flow's own leg checks for `scan_in` into `u_slice_0` (last estimate -11.0 / +10.0 ps); routes clean; spine chains of 2,501 and 2,502 | release_top_12 |
+| top sign-off | SIGNOFF PASS, 29 checks | setup +20.1 ps at SS, hold +10.0 ps at FF in func and shift, clock slew 32.7 ps, clock skew 87.0 ps, port skew 40.4 ps, IR 1.943%, 416.2 mW, DRC, LVS and routing clean | release_top_12_signoff |
+| top scan shift | SCAN SHIFT PASS | all eleven chains: 3,016 to 3,024 flops through the partitions, 2,501 and 2,502 in the spine, 76 on `clk_reg` (2,769.6 s, beside the sign-off) | release_scan_11 |
+| flat timing | FLAT TIMING PASS in both modes at SS and FF | func setup +20.1 ps at SS (least partition group +150.5 ps), hold +19.5 ps at SS and +5.4 ps at FF (`ul` of `u_slice_1`); shift setup +241.9 ps, hold +19.5 and +10.0 ps | release_flat_11 |
+| budget legs | BUDGET LEGS FAIL, open | 2 of 80 legs over, both in shift: the tester's `scan_in[2]` into `u_slice_0` 2165.9 ps (2160) and `u_slice_7/scan_out[2]` to its port 2843.8 ps (2810); no `cmd`, `mul` or `ul_in` leg over (longest 526.0, 509.9 and 385.8 ps against 550, 560 and 420) | budget_legs_11 |
 | four-state reset, both orders | RESET FOUR-STATE PASS | 0 unknown control samples after reset | rebuild's make |
 | floorplan check | FLOORPLAN PASS | placed partition | rebuild's make |
 
-Release 1.0 (annotated tag `v1.0` on 6cb1ed2) is the engine before the mend, built by the ninth clean rebuild:
-SIGNOFF PASS and `signoff run --release` at both levels (release_slice_9, release_top_10), scan shift through every
-chain and flat timing in both modes at SS and FF passing, and `make budget-legs` failing with 3 of 80 legs over.
-Its verdicts, hand-off set and the runs of all nine rebuilds are in runs/release_1_0.rst. Its RTL can start a block
-that nobody wrote after a power-up with `rst_n` released first, in about 2 power-ups in 100 with random power-on
-values (runs/crossing_reset.rst).
+Release 1.0 (annotated tag `v1.0` on 6cb1ed2) is the engine before the crossing mend: its verdicts, hand-off set
+and the runs of its nine rebuilds are in runs/release_1_0.rst. The tenth rebuild built the mended RTL; its top was
+signed off only after passes of the second ECO run by hand on its routed database, with
+`flow/hdpc_top/eco_paths.tcl` at 36c5b22 (pass 2) and 03cc671 (passes 3 and 4), and this rebuild supersedes it
+(runs/release_rebuild_10.rst).
 
-The targets below come from the tenth rebuild where it measured them, and from the closure builds (slice_signoff_6,
-top_eco_7, top_signoff_8) for the cell counts, utilisation and outlines.
+The targets below come from the eleventh rebuild where it measured them, and from the closure builds
+(slice_signoff_6, top_eco_7, top_signoff_8) for the cell counts, utilisation and outlines.
 
 ## Targets and results
 
@@ -89,19 +77,19 @@ top_eco_7, top_signoff_8) for the cell counts, utilisation and outlines.
 | partition utilisation | 54% | 55.1% placed before the tree, 58.7% routed (cells, taps and SRAMs over the core) | slice_signoff_6 |
 | partition outline | 1:2, width n x 1.728 um, height n x 8.64 um; 19,750 to 20,700 um2 | 100.224 x 198.72 um (1:1.98), 19,917 um2 | slice_signoff_6 |
 | top outline | about 230 x 840 um; at most 212,000 um2 | 235.008 x 872.64 um, 205,077 um2 | top_signoff_7 |
-| setup and hold, partition | clean at SS, TT and FF | setup +39.4 ps at SS, hold +10.0 ps at FF, in both modes | release_slice_10_signoff |
-| slew, partition | within the Liberty limit | no pin over 320 ps (`electrical` passes); clock slew 34.4 ps, port skew 25.2 ps | release_slice_10_signoff |
-| setup and hold, top | clean at SS, TT and FF | setup +5.1 ps at SS, hold +10.0 ps at FF, in both modes; no endpoint misses | top_path_pass4_signoff |
-| slew, top | within the Liberty limit | no pin over the limit (`electrical` passes) | top_path_pass4_signoff |
-| clock slew and port skew, top | 60 ps and 50 ps | clock slew 37.5 ps; port skew 35.8 ps | top_path_pass4_signoff |
-| flat timing across both levels | every partition pin group met in all eight contexts | FLAT TIMING PASS in both modes at SS and FF: func setup +5.1 ps (least partition group +112.1 ps), hold +18.3 ps at SS and +5.0 ps at FF (`ul` of `u_slice_5`); shift hold +20.3 and +9.2 ps | release_flat_10 |
-| partition budgets | rebudgeted once from flat timing | rebudgeted once (runs/rebudget.rst); on the tenth rebuild 7 of 80 legs over their maxima: the north pair's `cmd` 574.0 ps (550), `mul` 589.9 ps (560) and `ul_in` 509.3 ps (420), flat slack +116.7 ps or more, and the tester's `scan_in[2]` 2243.0 ps against 2160 in shift (`make budget-legs` fails) | budget_legs_10 |
+| setup and hold, partition | clean at SS, TT and FF | setup +23.5 ps at SS, hold +5.5 ps at FF, in both modes | release_slice_11_signoff |
+| slew, partition | within the Liberty limit | no pin over 320 ps (`electrical` passes); clock slew 39.1 ps, port skew 21.9 ps | release_slice_11_signoff |
+| setup and hold, top | clean at SS, TT and FF | setup +20.1 ps at SS, hold +10.0 ps at FF, in both modes; no endpoint misses | release_top_12_signoff |
+| slew, top | within the Liberty limit | no pin over the limit (`electrical` passes) | release_top_12_signoff |
+| clock slew and port skew, top | 60 ps and 50 ps | clock slew 32.7 ps; port skew 40.4 ps | release_top_12_signoff |
+| flat timing across both levels | every partition pin group met in all eight contexts | FLAT TIMING PASS in both modes at SS and FF: func setup +20.1 ps (least partition group +150.5 ps), hold +19.5 ps at SS and +5.4 ps at FF (`ul` of `u_slice_1`); shift hold +19.5 and +10.0 ps | release_flat_11 |
+| partition budgets | rebudgeted once from flat timing | rebudgeted once (runs/rebudget.rst); on the eleventh rebuild 2 of 80 legs over their maxima, both in shift: the tester's `scan_in[2]` into `u_slice_0` 2165.9 ps against 2160 and the output leg of `u_slice_7/scan_out[2]` 2843.8 ps against 2810, flat slack +6919.8 ps or more (`make budget-legs` fails) | budget_legs_11 |
 | SLVT share | at most 32% of cells | 0.2% in the partition, 3.9% of the spine's cells without taps and fill | slice_signoff_6, top_eco_7 |
-| scan chains | every flop on a chain, each shifts; no chain longer than the partition chains | partition 8 chains of 377 or 378 flops; top 11 chains: 3,016 to 3,024 through the partitions, two spine chains of 2,501 and 2,502 with the mend (2,500 each in release 1.0) and the `clk_reg` chain of 76; the partition's chains pass on the tenth rebuild's final netlist; all eleven top chains pass on the final top's netlist (1,211.5 s) | release_scan_slice_10, release_scan_10 |
-| static IR drop | 0.5% partition, 2.0% top per rail | 0.374% in the partition; 1.929% worst rail at the top | release_slice_10_signoff, top_path_pass4_signoff |
-| DRC and LVS | clean | 0 judged markers at both levels; LVS passes at both (metal traced to pins, the kit has no deck) | release_slice_10_signoff, top_path_pass4_signoff |
-| power at TT | stated in the specification | 49.9 mW per partition, 413.6 mW for the engine (SRAMs estimated) | release_slice_10_signoff, top_path_pass4_signoff |
-| line and branch coverage | 90% | 98.5% and 96.6% at the partition, 99.0% and 98.5% at the top | release_slice_10_signoff, top_path_pass4_signoff |
+| scan chains | every flop on a chain, each shifts; no chain longer than the partition chains | partition 8 chains of 377 or 378 flops; top 11 chains: 3,016 to 3,024 through the partitions, two spine chains of 2,501 and 2,502 and the `clk_reg` chain of 76; all pass on the final netlists (the top's in 2,769.6 s) | release_scan_slice_11, release_scan_11 |
+| static IR drop | 0.5% partition, 2.0% top per rail | 0.374% in the partition; 1.943% worst rail at the top | release_slice_11_signoff, release_top_12_signoff |
+| DRC and LVS | clean | 0 judged markers at both levels; LVS passes at both (metal traced to pins, the kit has no deck) | release_slice_11_signoff, release_top_12_signoff |
+| power at TT | stated in the specification | 50.2 mW per partition, 416.2 mW for the engine (SRAMs estimated) | release_slice_11_signoff, release_top_12_signoff |
+| line and branch coverage | 90% | 98.5% and 96.6% at the partition, 99.0% and 98.5% at the top | release_slice_11_signoff, release_top_12_signoff |
 
 ## Cells and utilisation
 
@@ -159,45 +147,47 @@ Closed at this commit:
 - Flat timing across both levels on the final databases: FLAT TIMING PASS in both modes (runs/rebudget.rst).
 - The spine's core flops on two chains (2,501 and 2,502 with the mend), so that no chain is longer than the chains
   through the partitions.
-- The hand-off set (`make handoff`, with its manifest), the partition's views and plain SDCs committed under
-  handoff/ (now from the tenth rebuild's partition, release_slice_10), and the plain SDCs shown to give the project's
-  slack per port group on the earlier partition (runs/handoff_sdc.rst). The manifest (handoff/MANIFEST.tsv, 348
-  files) is release 1.0's (handoff_9) and lists the ninth rebuild's views, not the committed ones.
+- The hand-off set (`make handoff`, with its manifest) of the eleventh rebuild: the partition's views, plain SDCs
+  and manifest committed together under handoff/, so that the manifest lists the committed files, and the plain
+  SDCs shown to give the project's slack per port group on an earlier partition (runs/handoff_sdc.rst).
 - RTL freeze at commit 4a7c7f9, with the scan port widening after it (runs/rtl_freeze.rst).
 - The ninth clean rebuild (fresh clone of dae8672, uninterrupted, 5 h 28 min): SIGNOFF PASS at both levels
   (release_slice_9_signoff, release_top_10_signoff), scan shift through all eight partition chains and all eleven
   top chains, FLAT TIMING PASS in both modes at SS and FF, the four-state reset and floorplan checks, and
   `signoff run --release` at both levels (SIGNOFF PASS, release_slice_9_release, release_top_10_release). Release
   1.0 is tagged on it, with the RTL before the crossing mend.
-- The tenth clean rebuild, on the mended RTL: SIGNOFF PASS at both levels (release_slice_10_signoff,
-  top_path_pass4_signoff, the top after four passes of its second ECO), scan shift through all eight partition
-  chains and all eleven top chains (release_scan_slice_10, release_scan_10), FLAT TIMING PASS in both modes at SS
-  and FF (release_flat_10), and the four-state reset and floorplan checks.
+- The eleventh clean rebuild, one run of `make signoff` on the committed flow and the mended RTL with nothing run
+  by hand: SIGNOFF PASS at both levels (release_slice_11_signoff, release_top_12_signoff), scan shift through all
+  eight partition chains and all eleven top chains (release_scan_slice_11, release_scan_11), FLAT TIMING PASS in
+  both modes at SS and FF (release_flat_11), and the four-state reset in both orders and the floorplan check
+  (runs/release_rebuild_11.rst).
+- The top's repair stages hold each partition input leg to its budget (`flow/hdpc_top/leg_budgets.tcl`, on by
+  default, `TOP_LEG_BUDGETS=0` to leave it out): on the eleventh rebuild no `cmd`, `mul`, `ld`, `ul_in` or `rst` leg
+  is over its budget, where the tenth, built without it, had six over.
 - The scan shift simulation through every chain at both levels, and flat timing across both levels in OpenSTA,
   each seen to fail on a bad input.
 
 Open:
 
-- The committed top flow has not run a clean rebuild to the end. On the tenth rebuild the top that make built
-  failed by 0.9 ps of setup and one pin at 327.2 ps of slew (release_top_11_signoff), and the second ECO was then
-  made to repeat on its own extracted wires: passes 2 and 3 each mended the last miss and left a new one, because
-  the step that moves a new hold cell to its loads leaves a long wire on the driver ahead (once a partition output
-  that the top cannot size), and pass 4 left every check met (runs/release_rebuild_10.rst). Those passes ran by
-  hand on the rebuild's routed top, before the slew steps' 20 ps margin (28e4d98) that make now applies in every
-  pass, with at most five passes.
-- `make budget-legs` fails: the committed top flow does not hold the legs into the partitions to the partition's
-  budgets. On the tenth rebuild 7 of 80 legs are over: the north pair's `cmd` at 574.0 ps against 550, `mul` at
-  589.9 ps against 560 and `ul_in` at 509.3 ps against 420 (flat slack +116.7 ps or more), and the tester's
-  `scan_in[2]` into `u_slice_0` at 2243.0 ps in shift against 2160 (budget_legs_10). On the ninth the `ul_in` inputs
-  of the north pair took 485.7 ps outside against 420 and `scan_in[1]` 2228.8 ps (budget_legs_9); on the
-  seventh the north pair's `cmd` took 614.3 ps against 550, and on the closure build 564.4 ps. Flat timing passes in
-  every one. Two attempts: an output delay at each partition input pin held every leg on the eighth rebuild but hid
-  the views' hold checks at the pins, and that top failed hold (taken out in 4bb16ed); a max delay to each pin less
-  the view's setup time keeps those checks (`flow/hdpc_top/leg_budgets.tcl`, `make ... TOP_LEG_BUDGETS=1`, off by
-  default) and reached a second-ECO estimate of +11.8 ps setup and +10.0 ps hold on the eighth rebuild's tree
-  (leg_max_delay_top); routed to the end, it passed sign-off's `slack` (setup +24.7 ps, hold +6.8 ps) and
-  `make budget-legs` on flat runs at SS, with no leg over (scan_in 2147.0 ps against 2160; leg_max_delay_routed). No
-  whole sign-off, flat run at FF or clean rebuild has been made with it, so it stays off.
+- `make budget-legs` fails with 2 of 80 legs over, both in shift (budget_legs_11): the tester's `scan_in[2]` into
+  `u_slice_0` at 2165.9 ps against 2160, and the output leg from `u_slice_7/scan_out[2]` to the top's `scan_out[2]`
+  port at 2843.8 ps against 2810 (flat slack +6919.8 ps or more). The flow's leg check on `scan_in` read up to
+  11.0 ps short in each of the second ECO's five passes, which could not shorten it; no repair stage checks the
+  `scan_out` output legs. On the tenth rebuild, built without the leg checks, 7 of 80 were over (`cmd` 574.0 ps,
+  `mul` 589.9 ps, `ul_in` 509.3 ps, `scan_in[2]` 2243.0 ps; budget_legs_10), and on the ninth 3 of 80 (`ul_in`
+  485.7 ps, `scan_in[1]` 2228.8 ps; budget_legs_9). Flat timing passes in every one.
+- The top's eight `scan_out` ports are each driven by a BUFx24 about 477 um away, the last of the long-wire
+  repeaters, and `scan_out[2]` reads 1529.2 ps of slew at SS in flat timing (release_flat_11). The ports carry no
+  slew limit in the sign-off, and shift at 100 MHz has 6.9 ns to spare, but the ECOs' slew steps cannot mend such a
+  port: they find no stronger buffer to size to and they split no port's net.
+- The second ECO's passes stop early only when their source meets every check of the flow, the leg checks
+  included, so a leg check that they cannot meet (`scan_in` into `u_slice_0` on the eleventh rebuild) costs all five
+  passes, 100 minutes. Their slew steps work to 300 ps: about a hundred drivers stay over that after sizing (pass 1
+  sized 293 and routed 616 nets again), and a net of 12 loads that stays over it gets one more repeater at its loads
+  in every pass (`_20310_` and `_20311_` run through six and seven). The partition's sign-off hold at FF (+5.5 ps) came
+  4.5 ps under its ECO's estimate, and flat hold at FF is 5.4 ps.
+- The lock comparison reads N/A in a clone without the lock folder beside it, and `signoff run --release` has not
+  been run on the eleventh rebuild; no release is tagged on the mended RTL.
 - A shorter clock trunk up the spine was tried at the tree stage (runs/hdpc_top_trunk.rst). It cut insertion by
   70 ps but hold cells by only 3%, and it was not taken into the flow.
 - In shift mode OpenSTA passes no clock through a clock gate whose test enable is held at 1, so the flat shift runs
@@ -251,11 +241,13 @@ benches, the four-state reset simulation in both orders, the partition's flow th
 checks, `signoff run --only lock,design,bench,mutants,coverage` at both levels,
 `signoff run --early` at both levels (the top's on the partition's trial views), and the floorplan, scan and
 budget check. `make hdpc_slice-handoff` takes the partition through its two ECO passes to GDS, SPEF and hand-off views
-(98 minutes on 8 threads in the tenth rebuild), and `make hdpc_top-gds hdpc_top-spef` takes the top through its two
-ECO stages to GDS and SPEF (78 minutes in the tenth rebuild with one pass of the second ECO; each further pass and
-its extraction took about 20 minutes). `make signoff` does both, runs the whole sign-off at each level (about 15 and 65
-minutes) and then `make scan-shift` (about 30 minutes, most of it building the top in Verilator) and
-`make flat-timing` (about 20 minutes a run, four runs, 8 GB a process; `FLAT_JOBS` sets how many run at once).
+(83 minutes on 8 threads in the eleventh rebuild), and `make hdpc_top-gds hdpc_top-spef` takes the top through its two
+ECO stages, the second in up to five passes, to GDS and SPEF (160 minutes in the eleventh rebuild with five passes of
+17 to 27 minutes; the first pass's detailed route peaked at 36.7 GB). `make signoff` does both, runs the whole
+sign-off at each level (about 11 and 50 minutes) and then `make scan-shift` (46 minutes for the top beside its
+sign-off, most of it building the top in Verilator) and `make flat-timing` (12 to 21 minutes a run, four runs, 8 GB a
+process; `FLAT_JOBS` sets how many run at once). The eleventh rebuild took 5 h 23 min with `make -k -j2 signoff
+FLAT_JOBS=2 SIGNOFF_THREADS=8` on 15 cores and 47 GB.
 `make budget-legs` then compares the worst leg of each partition port group in the flat runs with the partition's
 budget for it and fails on any leg over. `make handoff` collects the hand-off set into build/handoff with a manifest of files, runs, commit and checksums.
 
