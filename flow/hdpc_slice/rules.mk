@@ -11,7 +11,10 @@ SLICE_THREADS = 8
 # so synthesis maps to LVT and RVT only and the later repairs bring SLVT in where paths need it.
 SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SL
 
-SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_CONFIG) \
+# ORFS runs serially (-j1) whatever -j the project's make has: its synthesis rule names 1_2_yosys.v and
+# 1_2_yosys.sdc as two targets of one recipe, so under a job server it ran Yosys twice side by side in one
+# results folder, and one such pair failed in CI.
+SLICE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(SLICE_BUILD)/orfs NUM_CORES=$(SLICE_THREADS) DONT_USE_CELLS="$(SLICE_DONT_USE)"
 
 SLICE_OPENROAD = SLICE_BUILD=$(SLICE_BUILD) FLOW_HOME=$(FLOW_HOME) openroad -threads $(SLICE_THREADS) -no_init -exit

@@ -10,7 +10,10 @@ SLICE_VIEWS ?= build/hdpc_slice/handoff
 # The platform sets DONT_USE_CELLS itself, so the whole list goes on make's command line. DFFHQx4 has no scan twin.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
+# ORFS runs serially (-j1) whatever -j the project's make has: its synthesis rule names 1_2_yosys.v and
+# 1_2_yosys.sdc as two targets of one recipe, so under a job server it ran Yosys twice side by side in one
+# results folder, and one such pair failed in CI.
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(TOP_BUILD)/orfs NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 # TOP_LEG_BUDGETS=1, the default, holds the partitions' input legs to their budgets in the repair stages
