@@ -371,7 +371,8 @@ One row stands in the pending list (``budget_legs``). The top's repair stages no
 its budget, and on the eleventh clean rebuild no functional leg runs over; two shift legs still do. The tester's
 ``scan_in`` into ``u_slice_0`` runs over on the seventh, ninth, tenth and eleventh rebuilds, and on the eleventh the
 output leg from ``u_slice_7/scan_out[2]`` to its top port runs over too, behind a port wire of about 477 um that no
-repair stage checks. Without the leg checks, which group ran over changed from build to build (the north pair's
+repair stage checks: the top's placement gives none of the eleven ``scan_out`` ports a port buffer (it gives one to
+each of the other 292 outputs). Without the leg checks, which group ran over changed from build to build (the north pair's
 ``cmd`` on the closure build and the seventh clean rebuild, its ``ul_in`` on the ninth, and its ``cmd``, ``mul`` and
 ``ul_in`` on the tenth). ``make budget-legs`` compares each group's worst leg with its maximum and lists these:
 

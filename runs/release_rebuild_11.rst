@@ -164,6 +164,18 @@ The make ran 5 h 23 min, from 20:38 to 02:01 UTC: partition flow 83 min, partiti
 flow, top flow 160 min, top sign-off 49 min beside the top's scan shift (46 min), flat timing 33 min. It ended with
 exit 2, from ``budget-legs`` only.
 
+Synthesis run serially after the rebuild
+----------------------------------------
+
+CI failed on ae76dc5, a records-only commit after the rebuild, in the trial top's synthesis: ORFS's synthesis rule
+names ``1_2_yosys.v`` and ``1_2_yosys.sdc`` as two targets of one recipe, so under the project's ``make -j`` it ran
+Yosys twice side by side in one results folder, and the log ended after a Yosys run's last step with no error line
+(the same race as ci_6cb1ed2_1). Every synthesis log of this rebuild shows the pair: three Yosys runs where two are
+needed. a8022da passes ``-j1`` to ORFS at both levels. Both levels' synthesis was run again with it in a fresh clone
+of a8022da (the top against this rebuild's hand-off views) and gave the rebuild's netlists, equal once the clone's
+own path is taken out of the source attributes (synth_serial_check). Every later stage reads the netlist, so the
+rebuild stands for a8022da.
+
 What is open
 ------------
 

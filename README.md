@@ -38,8 +38,9 @@ runs/crossing_reset.rst).
 A fresh clone of 758721e with an empty build/ ran `make -k -j2 signoff FLAT_JOBS=2 SIGNOFF_THREADS=8` from 20:38
 UTC. Two commits were pulled in before any top stage read them: the ECOs' slew sizing fix (c755539) and the
 documents (d11de1f). The rebuilt partition's views and plain SDCs were committed (39c1822) and pulled in before the
-top's sign-off read them. Nothing ran by hand. The commits since change only the documents, the records and the
-hand-off set.
+top's sign-off read them. Nothing ran by hand. The commits since change the documents, the records and the
+hand-off set, and run ORFS serially (a8022da), which gives both levels the rebuild's synthesized netlists
+(synth_serial_check).
 
 | check | verdict | figures | run |
 |---|---|---|---|
@@ -222,6 +223,9 @@ Open:
   at commit 23b352f, over the 20-minute aim. With three jobs it passed in 968 s on a clone of commit dced7e6, on a
   machine that was also running the release rebuild. On commit c1b29c3, with the partition's smaller tree leaves, it passed in 705 s
   (ci_c1b29c3), and on 13c2374, with the two-pass partition ECO, in 720 s (ci_13c2374).
+- CI failed twice in the trial top's synthesis (ci_6cb1ed2_1, ci_ae76dc5): ORFS's synthesis rule ran Yosys twice
+  side by side under make's job server. ORFS now runs with `-j1` (a8022da), which takes that race away; no other
+  race inside ORFS was looked for.
 
 signoff/pending lists each open sign-off item.
 
